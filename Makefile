@@ -12,6 +12,10 @@ SDC := $(wildcard constraints/*.sdc)
 MODES := func bist shift
 SIGNOFF_CONFIG ?= signoff/l7p_slice.toml
 
+# die outline in um, fixed at RTL freeze from 52% utilization at 1.3:1 on the
+# frozen netlist
+export OUTLINE := 243.594 187.380
+
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
@@ -27,7 +31,7 @@ STAMP = @flow/stamp.sh $@
 
 
 .PHONY: all libs synth floorplan scan pdn global place timing ir picture early \
-	check-floorplan ci-flow cts global_route route final gds views route-picture final-checks \
+	check-floorplan ci-flow cts global_route route eco final gds views route-picture final-checks \
 	clean FORCE
 all: place
 
@@ -48,12 +52,14 @@ $(BUILD)/stamps/place: $(BUILD)/5_1_global.odb FORCE
 $(BUILD)/stamps/reports: $(BUILD)/5_place.odb FORCE
 	$(STAMP) $< flow/timing.tcl flow/ir.tcl flow/picture.tcl flow/common.tcl $(SDC)
 $(BUILD)/stamps/cts: $(BUILD)/5_place.odb FORCE
-	$(STAMP) $< flow/cts.tcl flow/common.tcl $(SDC)
+	$(STAMP) $< flow/cts.tcl flow/scan_order.tcl flow/common.tcl $(SDC)
 $(BUILD)/stamps/global_route: $(BUILD)/6_cts.odb FORCE
 	$(STAMP) $< flow/global_route.tcl flow/common.tcl $(SDC)
 $(BUILD)/stamps/route: $(BUILD)/7_1_global_route.odb FORCE
 	$(STAMP) $< flow/detail_route.tcl flow/common.tcl $(SDC)
-$(BUILD)/stamps/final: $(BUILD)/7_route.odb FORCE
+$(BUILD)/stamps/eco: $(BUILD)/7_route.odb FORCE
+	$(STAMP) $< flow/eco.tcl flow/common.tcl $(SDC)
+$(BUILD)/stamps/final: $(BUILD)/7_2_eco.odb FORCE
 	$(STAMP) $< flow/final.tcl flow/common.tcl
 $(BUILD)/stamps/views: $(BUILD)/8_final.odb FORCE
 	$(STAMP) $< flow/views.tcl flow/view_sdc.tcl flow/abstract.tcl flow/common.tcl $(SDC)
@@ -165,6 +171,12 @@ $(BUILD)/7_route.odb: $(BUILD)/stamps/route
 	$(OPENROAD) flow/detail_route.tcl > $(BUILD)/logs/route.log 2>&1 || (tail -20 $(BUILD)/logs/route.log; exit 1)
 	grep "^route:\|DRT-0198\|Design area" $(BUILD)/logs/route.log
 
+# hold and electrical repair on the routed wires, then the changed nets routed again
+eco: $(BUILD)/7_2_eco.odb
+$(BUILD)/7_2_eco.odb: $(BUILD)/stamps/eco
+	$(OPENROAD) flow/eco.tcl > $(BUILD)/logs/eco.log 2>&1 || (tail -20 $(BUILD)/logs/eco.log; exit 1)
+	grep "^eco:" $(BUILD)/logs/eco.log
+
 final: $(BUILD)/8_final.odb
 $(BUILD)/8_final.odb: $(BUILD)/stamps/final
 	$(OPENROAD) flow/final.tcl > $(BUILD)/logs/final.log 2>&1 || (tail -20 $(BUILD)/logs/final.log; exit 1)
@@ -254,7 +266,7 @@ model:
 	grep "stale extractor piece" $(MODEL_BUILD)/no_bypass.log
 
 # the test command of CI
-ci: bench mutants ci-flow
+ci: bench mutants coverage ci-flow
 
 # the project's own checks on the final layout and netlist
 final-checks: views

@@ -19,8 +19,8 @@ every side. The core is sized so that the standard cells of the scan-inserted ne
 macros fill 52% of it. The floorplan stage computes this from the synthesized netlist on every
 run: each flop that scan will replace is counted at the area of its ``SDFH`` twin, and each
 macro at its LEF outline. The core height is rounded up to an even number of rows and the
-width to the site grid. At RTL freeze the outline is fixed by setting ``OUTLINE`` to the die
-width and height.
+width to the site grid. Since RTL freeze the Makefile fixes the outline by setting ``OUTLINE``
+to the die width and height, 243.594 x 187.380 um, which the frozen netlist gave at 51.7%.
 
 With the first synthesis of the full RTL (``DESC_SLOTS`` of 5) the figures are these.
 

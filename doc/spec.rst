@@ -21,6 +21,16 @@ DESC_SLOTS     5       descriptors per descriptor-output beat, one fakeregfile_1
                        each (see Fields in one word for why 5)
 ============== ======= =====================================================================
 
+RTL freeze
+----------
+
+The RTL is frozen at the netlist of commit 01d0fde: 112,564 cells after synthesis, 13,094 scan
+flops, 14,702 um2 of standard cells with scan and 7,959 um2 of macros. At 52% utilization and
+1.3:1 this gives a die of 243.594 x 187.380 um (45,645 um2) with a core of 239.274 x 183.060 um,
+51.7% full at the floorplan. The outline is fixed at these figures. A later RTL change needs a
+reason from a timing or power report, a review finding or a failing test, and is recorded with
+that reason in runs/.
+
 Stream input
 ------------
 

@@ -6,6 +6,10 @@ set_layer_parasitics
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* SDFL*}
 
+# the kit's delay cells give several buffers' delay for their area, so hold
+# repair alone may use them
+set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $build/reports/cts
@@ -26,14 +30,17 @@ foreach iterm $macro_clocks {
 puts "cts: [llength $macro_clocks] macro clock pins taken off core_clk"
 
 # register tree from the north-centre pin, lvt buffers; the trunk gets its
-# own rule after repair
+# own rule after repair. The builder takes the clock gates as macro sinks and
+# by default clusters them four at a time over up to 168 um, so that one leaf
+# drove gates far apart; they are clustered as compactly as the registers
 clock_tree_synthesis \
     -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable \
     -sink_clustering_size 20 \
     -sink_clustering_max_diameter 40 \
-    -balance_levels \
+    -macro_clustering_size 12 \
+    -macro_clustering_max_diameter 40 \
     -apply_ndr none \
     -repair_clock_nets
 
@@ -151,6 +158,42 @@ dict for {macro pins} $macro_pins {
     incr index
 }
 
+# the builder puts the root buffer of each gate's tree among the gate's flops,
+# and the gate, sized for a short net, then drove up to 19 fF of wire with
+# 240 ps of slew. The root buffer moves beside its gate, so that the buffer
+# drives the wire
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1} {
+        continue
+    }
+    set root [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$root getMaster] getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    lassign [$root getLocation] root_x root_y
+    if {abs($x - $root_x) + abs($y - $root_y) < 5 * $dbu} {
+        continue
+    }
+    $root setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+    incr moved
+}
+puts "cts: $moved gate tree roots moved beside their gates"
+
 # port budgets follow the built tree, so the constraints are read again; clocks
 # are propagated from here on
 set ::clock_tree_built 1
@@ -244,6 +287,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+source flow/scan_order.tcl
+estimate_parasitics -placement
+
 # setup repair runs in full once the worst path is within a tenth of the period.
 # While the front misses by nanoseconds it is left out: a bounded repair, on the
 # worst endpoint alone for 100 moves, took 25 s a move on this netlist and then
@@ -261,7 +307,10 @@ if {$worst >= $setup_reach} {
 # hold miss is a silicon failure whatever the setup slack of the path. The pass
 # stops short of a full repair, and the rounds before global routing finish it
 set hold_margin 15
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 30 -verbose
+
+set_dont_use $hold_cells
 
 detailed_placement
 check_placement -verbose

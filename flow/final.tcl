@@ -1,6 +1,6 @@
 source flow/common.tcl
 read_views SS
-read_db $build/7_route.odb
+read_db $build/7_2_eco.odb
 
 # filler cells carry only the rails, so they go in after routing
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 set_layer_parasitics
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* SDFL*}
+set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 
 set reports $build/reports/route
 file mkdir $reports
@@ -12,8 +13,11 @@ file mkdir $reports
 # hold repair stops after a pass that does not lower the worst slack, so it runs
 # in rounds until hold is met or a round gains nothing. It runs on placement
 # wires, since on global routes a move took 3 s and a round over 3,000
-# endpoints would take hours
+# endpoints would take hours. Clock wires are estimated on M5, as in the tree
+# stage; the platform's default resistance for them is over twice M5's
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+unset_dont_use $hold_cells
 set hold_margin 10
 for {set round 0} {$round < 4} {incr round} {
     set before [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -27,6 +31,7 @@ for {set round 0} {$round < 4} {incr round} {
         break
     }
 }
+set_dont_use $hold_cells
 detailed_placement
 global_connect
 
