@@ -276,8 +276,9 @@ final-checks: views
 # final checks, each a make target listed in FINAL_CHECKS
 FINAL_CHECKS ?= final-checks
 SIGNOFF_OUT ?= build/signoff/l7p_slice
-signoff: gds views
+signoff: gds
 	status=0; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) views || status=1; \
 	for check in $(FINAL_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status

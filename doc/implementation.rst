@@ -156,14 +156,16 @@ The core tree starts at the ``core_clk`` pin in the middle of the north edge. Op
 tree builder (``clock_tree_synthesis``) is run with LVT buffers (``BUFx4``, ``BUFx8`` and
 ``BUFx12f``, with a ``BUFx16f`` at each root) and clock wires estimated on M5. It builds
 one tree to the 496 clock gates and one to the 1,516 ungated flops, each an H-tree from
-the centre of the core, and a small tree below every gate. The ungated tree is fed through
-a chain of five ``BUFx16f`` delay buffers, about 15.6 um apart on the die's centre line
-from the north pin down to the centre, which hold it back to the arrival of the gated groups. This
-chain and the first H-tree levels form the trunk. Every register group behind an
+the centre of the core, and a small tree below every gate. The builder takes the gates as
+macro sinks, which it would cluster four at a time over up to 168 um, so they are clustered
+like the flops, at most 12 within 40 um (55 clusters in place of 124). The ungated tree is
+fed through a chain of ``BUFx16f`` delay buffers on the die's centre line from the north pin
+down to the centre, which hold it back to the arrival of the gated groups. This chain and
+the first H-tree levels form the trunk. Every register group behind an
 ``l7p_clock_gate`` (about 32 flops) is a leaf group of its gate's own tree. The fabric tree
 has 55 sinks, all in the register region under the AHB pins.
 
-The flow then changes the built tree in four steps:
+The flow then changes the built tree in five steps:
 
 #. The 22 macro clock pins are taken off ``core_clk`` before the builder runs, because the
    builder would otherwise give the macros a tree of their own, balanced apart from the
@@ -175,39 +177,50 @@ The flow then changes the built tree in four steps:
    the flops. A macro clock pin loads 25 fF, and the regfiles have two. Joined directly to
    the nearest existing leaf, four descriptor FIFO macros came onto one leaf and were
    clocked 300 ps after the flops.
+#. The root buffer of a gate's tree is moved beside its gate where the builder placed it
+   more than 5 um away, among the gate's flops, so that the buffer and not the gate drives
+   the wire. An ``ICGx1`` driving such a wire showed 240 ps of slew on global routes (run
+   r05).
 #. Every clock driver whose clock pins see more than 50 ps at the slow corner is made one
    size larger, gates included (``ICGx1`` to ``ICGx4``). A leaf buffer that is already a
    ``BUFx24`` has its loads split in two by location, with a second buffer of its size on
    the same parent net. The 50 ps target leaves room below the sign-off limit of 60 ps.
+   Reading every pin of the network instead, buffer inputs included, made each pass size up
+   the parents of the last, and the passes diverged on the gates' tree, whose upper nets
+   carry 90 to 145 ps at SS, so the passes read the clock pins of registers, gates and
+   macros only.
 
 The trunk nets, those that drive only clock buffers, are routed with a non-default rule of
 double width and spacing (``clock_trunk``).
 
-The tree above is that of run r05 (RTL of 01d0fde). Its figures after hold repair,
-estimated from placement, are in the table.
+With the tree built, the scan chains are reordered (``flow/scan_order.tcl``). Inside each
+chain the flops are put in order of their clock leaf net, the latest leaf first, and each
+leaf's flops are walked by nearest neighbour. A shift path then joins two flops of one leaf
+or runs from a later clock to an earlier one, so that it needs no hold buffer. Chain
+membership and both ends stay as stitched after placement, so the ports and chain lengths
+do not change. In run r07 this cut the links that run from an earlier to a later leaf from
+4,632 to 61, and the endpoints with a hold miss after the tree from 11,796 to 4,553.
 
-============================================ ============ =============== ===============
-Figure                                       Target       SS              FF
-============================================ ============ =============== ===============
-insertion delay at flops, median             under 300 ps 349 ps          207 ps
-insertion delay at flops, range              under 300 ps 299 to 415 ps   177 to 274 ps
-skew between flops (all, 98% of flops)       under 30 ps  116 ps, 75 ps   98 ps, 61 ps
-macro clock pins                             with flops   333 to 415 ps   202 to 274 ps
-fabric clock insertion, skew                              62 to 73 ps     37 to 47 ps
+The tree of run r07 (RTL of 01d0fde), estimated from placement before routing, gives these
+figures.
+
+============================================ ============ ===============
+Figure                                       Target       SS
+============================================ ============ ===============
+insertion delay at core flops, median        under 300 ps 357 ps
+insertion delay at core flops, range         under 300 ps 305 to 445 ps
+skew between core flops (all, 98% of flops)  under 30 ps  140 ps, 114 ps
+macro clock pins                             with flops   355 to 444 ps
 largest clock pin slew                       60 ps        74 ps
-============================================ ============ =============== ===============
+============================================ ============ ===============
 
 The insertion delay, the skew and the slew miss. The delay chain at the root holds the
-ungated flops back by about 120 ps at SS to meet the gated groups, whose path runs through
-the gate and the gate's own tree, but the balance is coarse, and flops of the two kinds
-still differ by over 100 ps. That skew costs hold buffers (12,673 after the tree). Closing
-it needs a tree built by the flow itself, with the gates placed at the end of a balanced
-trunk. The slew misses are twelve leaves of gated trees in the flow-state cache, each a
-``BUFx24`` with one flop far from it (59 to 74 ps), which neither sizing nor splitting
-helps. Such a leaf buffer must be moved to its flop. The slew passes also read only the
-clock pins of registers, gates and macros, and with routed wires some gates
-(``ICGx1``) drive the root buffer of their own tree from far away with 240 ps of slew,
-which the passes do not see.
+ungated flops back to meet the gated groups, whose path runs through the gate and the
+gate's own tree, but the balance is coarse. Closing it needs a tree built by the flow
+itself, with the gates placed at the end of a balanced trunk. The slew misses are twelve
+leaves of gated trees in the flow-state cache, each a ``BUFx24`` with one flop far from it
+(59 to 74 ps), which neither sizing nor splitting helps. Such a leaf buffer must be moved
+to its flop.
 
 Repair after the tree
 ~~~~~~~~~~~~~~~~~~~~~
@@ -224,8 +237,14 @@ corners:
 - Hold is repaired at both corners with a margin of 15 ps, and again ahead of global
   routing with 10 ps, allowing setup to get worse, since a hold miss fails the silicon.
   One call stops after a pass that does not lower the worst slack, so the second repair
-  runs in rounds. Both use wires estimated from placement. On the parasitics of global
-  routes a move took 3 s, and a round over 3,000 endpoints would have taken hours.
+  runs in rounds. Both use wires estimated from placement, clock wires on M5. On the
+  parasitics of global routes a move took 3 s, and a round over 3,000 endpoints would have
+  taken hours. Hold repair alone may use the kit's delay cells (``HB1xp67`` to ``HB4xp67``,
+  LVT and RVT), which give several buffers' delay for their area and are otherwise kept out
+  with the other ``xp`` cells.
+- After detailed routing, the ECO stage (``flow/eco.tcl``) extracts the routed wires with
+  the kit's rules, repairs electrical limits and the hold misses that remain with a margin
+  of 5 ps, places only the new and resized cells, and routes the changed nets again.
 
 Constraints by mode
 -------------------

@@ -32,6 +32,11 @@ for {set round 0} {$round < 4} {incr round} {
     }
 }
 set_dont_use $hold_cells
+
+# electrical limits on placement wires; on global routes repair_design went
+# through under a tenth of the 128,247 nets in 13 minutes, so what the routed
+# wires still break is left to the ECO stage after detailed routing
+repair_design
 detailed_placement
 global_connect
 
@@ -44,15 +49,10 @@ set_global_routing_layer_adjustment M2-M7 0.15
 pin_access
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
-# electrical repair with the routed wires, then route what moved
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
-global_connect
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_global.txt
 
 # asap7 has no antenna rules, so this is expected to find nothing; jumpers need no
 # diode cell, which the kit lacks
