@@ -56,7 +56,7 @@ $(BUILD)/stamps/cts: $(BUILD)/5_place.odb FORCE
 $(BUILD)/stamps/global_route: $(BUILD)/6_cts.odb FORCE
 	$(STAMP) $< flow/global_route.tcl flow/common.tcl $(SDC)
 $(BUILD)/stamps/route: $(BUILD)/7_1_global_route.odb FORCE
-	$(STAMP) $< flow/detail_route.tcl flow/common.tcl $(SDC)
+	$(STAMP) $< flow/detail_route.tcl flow/common.tcl $(SDC) -- "$(ROUTE_THREADS)"
 $(BUILD)/stamps/eco: $(BUILD)/7_route.odb FORCE
 	$(STAMP) $< flow/eco.tcl flow/common.tcl $(SDC)
 $(BUILD)/stamps/final: $(BUILD)/7_2_eco.odb FORCE
@@ -166,9 +166,11 @@ $(BUILD)/7_1_global_route.odb: $(BUILD)/stamps/global_route
 	$(OPENROAD) flow/global_route.tcl > $(BUILD)/logs/global_route.log 2>&1 || (tail -20 $(BUILD)/logs/global_route.log; exit 1)
 	grep "^route:\|GRT-0096" $(BUILD)/logs/global_route.log
 
+# detailed routing takes twelve threads; its result depends on the count
+ROUTE_THREADS := 12
 route: $(BUILD)/7_route.odb
 $(BUILD)/7_route.odb: $(BUILD)/stamps/route
-	$(OPENROAD) flow/detail_route.tcl > $(BUILD)/logs/route.log 2>&1 || (tail -20 $(BUILD)/logs/route.log; exit 1)
+	openroad -exit -no_init -threads $(ROUTE_THREADS) flow/detail_route.tcl > $(BUILD)/logs/route.log 2>&1 || (tail -20 $(BUILD)/logs/route.log; exit 1)
 	grep "^route:\|DRT-0198\|Design area" $(BUILD)/logs/route.log
 
 # hold and electrical repair on the routed wires, then the changed nets routed again

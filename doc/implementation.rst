@@ -243,8 +243,10 @@ corners:
   LVT and RVT), which give several buffers' delay for their area and are otherwise kept out
   with the other ``xp`` cells.
 - After detailed routing, the ECO stage (``flow/eco.tcl``) extracts the routed wires with
-  the kit's rules, repairs electrical limits and the hold misses that remain with a margin
-  of 5 ps, places only the new and resized cells, and routes the changed nets again.
+  the kit's rules, repairs the hold misses that remain with a margin of 5 ps, places only
+  the new cells, and routes the changed nets again. It reports slew, capacitance and fanout
+  misses before and after but does not repair them, because ``repair_design`` on routed
+  parasitics covered under a tenth of the nets in 13 minutes (run r07).
 
 Constraints by mode
 -------------------

@@ -39,9 +39,10 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# electrical limits, then hold with the delay cells; setup repair is left out
-# while the parser front misses the clock by nanoseconds (see the tree stage)
-repair_design
+# hold with the delay cells. Setup repair is left out while the parser front
+# misses the clock by nanoseconds (see the tree stage), and electrical repair
+# too, since on global routes it covered under a tenth of the nets in 13
+# minutes; the reports before and after give its misses
 unset_dont_use $hold_cells
 if {$hold < 0} {
     repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 10 -verbose
@@ -76,8 +77,6 @@ if {$changed > 0} {
     global_route -start_incremental
     global_route -end_incremental -congestion_report_file $reports/congestion.rpt
     detailed_route \
-        -bottom_routing_layer M1 \
-        -top_routing_layer M7 \
         -output_drc $reports/drc.rpt \
         -verbose 1
     if {![design_is_routed]} {

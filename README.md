@@ -14,34 +14,35 @@ south-east, tokenizer and stream input to the west.
 
 ## Status
 
-The design is not signed off, and the RTL is not frozen. The full-size RTL passes its
-testbench, coverage and mutant checks, the state cache's ordering rules pass a model check, and
-the flow now runs past placement through the clock tree to global routing, which has not yet
-ended without overflow once hold is repaired. The parser front's
-stage 5 is still a serial chain of byte steps that misses the core clock by about 10 ns. Three
-parallel forms of the front were built and matched the reference, but none met the clock at
-stage level (run r06), so that target stands in signoff/pending with its cause while layout work
-goes on from the serial front. Detailed routing, the GDS, the hand-off views and the full
-`signoff` run have scripts but have not run to completion on this design (run r05). Figures
-come from commit 01d0fde (RTL, bench, mutants, coverage) and run r05 (flow on that RTL).
+The design is not signed off. The RTL is frozen at commit 01d0fde, with a die of 243.594 x
+187.380 um from 52% utilization at 1.3:1. The full-size RTL passes its testbench, coverage
+(now in CI) and mutant checks, and the state cache's ordering rules pass a model check. The
+parser front's stage 5 is still a serial chain of byte steps that misses the core clock by
+about 10 ns. Three parallel forms of the front were built and matched the reference, but none
+met the clock at stage level (run r06), so that target stands in signoff/pending with its cause
+while layout work goes on from the serial front. Run r07 took the frozen design through the
+clock tree, with the scan chains reordered by clock leaf, to a global route without overflow,
+and into detailed routing (see the run record for the stage it reached). No GDS, hand-off view
+or full `signoff` run exists yet for a routed database. Figures come from commit 01d0fde (RTL,
+bench, mutants, coverage) and run r07 (flow of commits 5671b76 and 31ad182 on that RTL).
 
 | Target | Limit | Measured | Where | State |
 |---|---|---|---|---|
-| core clock setup at SS, func and bist | 943.4 ps, WNS >= 0 at sign-off (-47 ps at placement) | WNS -9,972 ps placed, -9,987 ps after the tree | r05 | open: serial parser front in stage 5 (r06) |
+| core clock setup at SS, func and bist | 943.4 ps, WNS >= 0 at sign-off (-47 ps at placement) | WNS -9,972 ps placed, -9,987 ps after the tree, -10,853 ps on global routes | r07 | open: serial parser front in stage 5 (r06) |
 | scan shift setup | 10 ns | WNS -915 ps, placed | `make ci-flow`, 82437d3 | open: same paths |
-| hold at SS, TT, FF | >= 0 | -75.4 ps after the tree, +10.0 ps on placement wires after the hold rounds | r05 | open: not measured on routed wires |
-| clock skew and insertion at SS | under 30 ps, under 300 ps | 116 ps, 299 to 415 ps | r05 | open |
-| clock slew | 60 ps | 74 ps at SS | r05 | open |
+| hold at SS, TT, FF | >= 0 | -6.8 ps after the tree, +10.0 ps on placement wires after the hold round, -214 ps on global routes (398 endpoints) | r07 | open: left to the ECO stage after detailed routing |
+| clock skew and insertion at SS | under 30 ps, under 300 ps | 140 ps (114 ps over 98% of flops), 305 to 445 ps | r07 | open |
+| clock slew | 60 ps | 74 ps at SS | r07 | open |
 | latency, stream in to descriptor out | <= 11 cycles | 10 | `make bench`, 01d0fde | met |
 | lost cycles beyond the throughput rule | 0 | 0 in every run that measures it | `make bench`, 01d0fde | met |
 | bench runs on RTL | all pass | 11 of 11 | `make bench`, 01d0fde | met |
 | mutants caught | 85% of 30, 70% of 20 | 93.3% (28), 85% (17) | `make mutants`, 01d0fde | met; 5 survivors argued equivalent (below) |
-| coverage | 90% lines and branches | 99.81% lines, 99.80% branches | `make coverage`, 01d0fde | met; not yet in CI (from RTL freeze) |
+| coverage | 90% lines and branches | 99.81% lines, 99.80% branches | `make coverage`, 01d0fde | met; in CI from RTL freeze |
 | cells | about 48,000 planned | 112,564 synthesized | r05 | over the estimate (see below) |
-| outline | 1.3:1 from 52% utilization | 243.6 x 187.4 um at 51.7% | r05 | trial outline, RTL not frozen |
+| outline | 1.3:1 from 52% utilization | 243.594 x 187.380 um at 51.7% | r07 | fixed at RTL freeze |
 | SLVT share | <= 35% of cells | 19.7% on the r04 database | own final check | met at placement |
 | static IR at the virus power | <= 2.4% per rail (3% at 1.25 times) | VDD 1.96%, VSS 2.08% at an estimated 150 mW | r03 | estimate: assumed activity, not routed |
-| global route overflow, signal on M1 to M7 | 0 | 0 at layer adjustment 0.15 before the hold rounds; not cleared in 35 rounds after them (26,631 hold buffers in all) | r05 | open |
+| global route overflow, signal on M1 to M7 | 0 | 0 at layer adjustment 0.15, 40.5% of tracks | r07 | met |
 | early sign-off checks on the placed database | pass | placement, sdc, constrained, exceptions pass | `make ci-flow`, 82437d3 | met |
 
 The cell count is far above the requirements' estimate of about 48,000. The largest parts are
@@ -69,9 +70,10 @@ assertion and is excluded with that reason.
 Open work, most important first: a parser front whose stage 5 meets the clock (run r06 gives
 the three forms tried and what a fourth must change), the extractor's stage 6 and 7 paths (about
 -1.4 ns placed) and the other paths of -300 to -600 ps, a clock tree that meets skew, insertion
-and slew, then detailed routing, the GDS, the hand-off views and the full sign-off run with the
-project's final checks. Flat timing across a hierarchy does not apply: the design is one flat
-level.
+and slew (the flow-state cache's gated groups are spread over 30 um behind one gate), then the
+end of detailed routing, the ECO stage, the GDS, the hand-off views and the full sign-off run
+with the project's final checks. Flat timing across a hierarchy does not apply: the design is
+one flat level.
 
 ## Documents
 
@@ -91,11 +93,11 @@ Rumur (Debian package `rumur`) and a C compiler; it is not part of CI.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test: `signoff run --only lock,design,bench` (and mutants), synthesis and the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan target check |
+| `make ci` | the CI test: `signoff run --only lock,design,bench`, mutants and coverage, synthesis and the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan target check |
 | `make unit` | unit testbenches of the RTL blocks |
 | `make model` | the state cache's Murphi model (about 3 minutes on 6 threads), and a copy without the stage-7 bypass that must fail |
 | `make place` | synthesis, floorplan, scan replacement, power grid, placement |
-| `make signoff` | every stage to GDS, the hand-off views, the full sign-off run and the project's final checks (`make final-checks`); not yet run to completion |
+| `make signoff` | every stage to GDS (clock tree, routing, the ECO stage, fill), the full sign-off run, the hand-off views and the project's final checks (`make final-checks`); not yet run to completion |
 
 The project's own final checks (tests/final/run.sh, called by `make final-checks`) simulate a
 scan shift through every chain, a four-state reset run and BIST with a planted fault in each
@@ -108,8 +110,9 @@ unusable in simulation. Both are fixed in the scan stitching from commit cb4cc4c
 gets its own name, and a driver left without loads is removed back to its tie), which the
 netlist of a test stitch confirmed; runs r05 and earlier predate the fix.
 
-`make ci` took 29 minutes from a clean clone on this machine's 15 cores, most of it synthesis
-and placement.
+`make ci` took 29 minutes from a clean clone of 81080d8 on this machine's 15 cores, most of it
+synthesis and placement; coverage, which joined it at RTL freeze, took 3.5 minutes alone on 4
+threads.
 
 `build/` is a work folder that nothing in the repository contains; on a development machine it
 may be a link to a cache folder.
