@@ -190,8 +190,10 @@ The flow then changes the built tree in five steps:
    carry 90 to 145 ps at SS, so the passes read the clock pins of registers, gates and
    macros only.
 
-The trunk nets, those that drive only clock buffers, are routed with a non-default rule of
-double width and spacing (``clock_trunk``).
+The trunk nets, those that drive only clock buffers, get a non-default rule of double
+width and spacing (``clock_trunk``), which global routing reserves. Detailed routing puts
+them back on the default rule, because with double width every marker that it could not
+clear in ten passes lay on a trunk net, most of them rect-only shapes on M4 and M5 (run r07).
 
 With the tree built, the scan chains are reordered (``flow/scan_order.tcl``). Inside each
 chain the flops are put in order of their clock leaf net, the latest leaf first, and each
@@ -310,6 +312,11 @@ M2 to M7, below the placement estimate's 0.25, because at 0.25 the overflow alon
 side of the context banks did not clear, with under half of all tracks in use (run r05).
 The global routes are then used to repair electrical limits, and the moved cells are
 legalized and their nets routed again incrementally.
+
+Detailed routing runs on 12 threads and stops after ten passes, so that its database is
+always saved in a known time. Markers left after the last pass are written to the marker
+report, and the ECO stage routes again. The first detailed route of run r07 took 2 h 20 min
+for twelve passes on 8 threads and peaked at 45 GB.
 
 ASAP7 has no antenna rules and no diode cell, so the antenna check after global and after
 detailed routing finds nothing. Jumper repair runs only where the check reports a

@@ -122,3 +122,46 @@ landing time with the database unsaved, so the route was stopped after 2 h 20 mi
 twelfth pass. The routing stage now puts the trunk nets back on the default rule before
 detailed routing (global routing keeps the spacing that it reserved for them), bounds the
 passes at ten so that the database is always saved, and runs on 12 threads.
+
+Detailed routing, second attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the same global-route database, with the 41 trunk nets on the default rule and 12
+threads, the router cleared every marker in nine passes (1 h 19 min, up to 46 GB)::
+
+    route: 41 trunk nets back to the default rule
+    [INFO DRT-0199]   Number of violations = 0.
+    route: 0 antenna violations after detailed route
+
+===== ============ =========
+Pass  Markers      Time
+===== ============ =========
+0     76,046       17.5 min
+1     21,805       21.5 min
+2     18,556       20.9 min
+3     1,378        9.4 min
+4     91           1.6 min
+5     25           0.5 min
+6     23           0.2 min
+7     23           0.2 min
+8     0            2.9 min
+===== ============ =========
+
+Signal wire length is 1,541,658 um (M2 274, M3 464, M4 302, M5 274, M6 163 and M7 65 mm),
+with 1,800,885 vias and nothing on M8 or M9.
+
+.. image:: r07_route.png
+
+The routed database (``build/flow/7_route.odb``) is saved. Not done in this run: the ECO
+stage (extraction, hold repair and the second route of the changed nets), which was started
+and stopped by the end of the session, fill, the GDS, the hand-off views, the full sign-off
+run and the project's final checks. No figure of timing on extracted wires exists yet; the
+last timing figures are those of the global routes above, where 398 endpoints missed hold by
+up to 214 ps. A hold repair on those parasitics, run apart from the flow, met hold with 811
+delay cells and buffers in 3 minutes (worst hold +5.0 ps), so the ECO stage is expected to
+close hold with a few hundred cells.
+
+What the next run must change: the flow-state cache's gated groups, whose flops spread over
+30 um behind one gate, are the worst clock branches for skew, slew and hold; hold repair on
+the parasitics of the global routes belongs in the routing stage, ahead of detailed routing,
+so that the ECO stage has little left.

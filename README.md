@@ -7,10 +7,10 @@ per cycle (type, offset, length, CRC-16 name hash), keeps a 256-bit parse state 
 and hosts two pipeline stages of a neighbouring block's 512-bit result bus. Registers and counters
 sit on AHB-Lite on a 500 MHz fabric clock.
 
-![Placement of l7p_slice, run r03](runs/r03_place_small.png)
+![Routed layout of l7p_slice, run r07](runs/r07_route_small.png)
 
-Placement of run r03: context banks south centre, descriptor FIFO north-east, payload FIFO
-south-east, tokenizer and stream input to the west.
+Detailed routing of run r07: context banks south centre, descriptor FIFO north-east, payload
+FIFO south-east, tokenizer and stream input to the west; signal wires on M2 to M7.
 
 ## Status
 
@@ -21,9 +21,10 @@ parser front's stage 5 is still a serial chain of byte steps that misses the cor
 about 10 ns. Three parallel forms of the front were built and matched the reference, but none
 met the clock at stage level (run r06), so that target stands in signoff/pending with its cause
 while layout work goes on from the serial front. Run r07 took the frozen design through the
-clock tree, with the scan chains reordered by clock leaf, to a global route without overflow,
-and into detailed routing (see the run record for the stage it reached). No GDS, hand-off view
-or full `signoff` run exists yet for a routed database. Figures come from commit 01d0fde (RTL,
+clock tree, with the scan chains reordered by clock leaf, to a global route without overflow
+and a detailed route with no marker left. The ECO stage, fill, the GDS, the hand-off views and
+the full `signoff` run have not yet run on it, so there is no sign-off verdict and no timing
+on extracted wires. Figures come from commit 01d0fde (RTL,
 bench, mutants, coverage) and run r07 (flow of commits 5671b76 and 31ad182 on that RTL).
 
 | Target | Limit | Measured | Where | State |
@@ -43,6 +44,7 @@ bench, mutants, coverage) and run r07 (flow of commits 5671b76 and 31ad182 on th
 | SLVT share | <= 35% of cells | 19.7% on the r04 database | own final check | met at placement |
 | static IR at the virus power | <= 2.4% per rail (3% at 1.25 times) | VDD 1.96%, VSS 2.08% at an estimated 150 mW | r03 | estimate: assumed activity, not routed |
 | global route overflow, signal on M1 to M7 | 0 | 0 at layer adjustment 0.15, 40.5% of tracks | r07 | met |
+| detailed route markers, antennas | 0 | 0 after nine passes, 0 antenna violations (the router's own check) | r07 | met at the router; sign-off's routing, DRC and LVS checks not run |
 | early sign-off checks on the placed database | pass | placement, sdc, constrained, exceptions pass | `make ci-flow`, 82437d3 | met |
 
 The cell count is far above the requirements' estimate of about 48,000. The largest parts are
@@ -71,8 +73,8 @@ Open work, most important first: a parser front whose stage 5 meets the clock (r
 the three forms tried and what a fourth must change), the extractor's stage 6 and 7 paths (about
 -1.4 ns placed) and the other paths of -300 to -600 ps, a clock tree that meets skew, insertion
 and slew (the flow-state cache's gated groups are spread over 30 um behind one gate), then the
-end of detailed routing, the ECO stage, the GDS, the hand-off views and the full sign-off run
-with the project's final checks. Flat timing across a hierarchy does not apply: the design is
+ECO stage on the routed database, the GDS, the hand-off views and the full sign-off run with
+the project's final checks. Flat timing across a hierarchy does not apply: the design is
 one flat level.
 
 ## Documents
