@@ -248,7 +248,10 @@ corners:
   the kit's rules, repairs the hold misses that remain with a margin of 5 ps, places only
   the new cells, and routes the changed nets again. It reports slew, capacitance and fanout
   misses before and after but does not repair them, because ``repair_design`` on routed
-  parasitics covered under a tenth of the nets in 13 minutes (run r07).
+  parasitics covered under a tenth of the nets in 13 minutes (run r07). Its detailed route
+  assigns tracks to every net again and takes as long as the first route, so hold is best
+  closed on the parasitics of the global routes ahead of detailed routing, which the routing
+  stage does not yet do.
 
 Constraints by mode
 -------------------

@@ -152,16 +152,36 @@ with 1,800,885 vias and nothing on M8 or M9.
 
 .. image:: r07_route.png
 
-The routed database (``build/flow/7_route.odb``) is saved. Not done in this run: the ECO
-stage (extraction, hold repair and the second route of the changed nets), which was started
-and stopped by the end of the session, fill, the GDS, the hand-off views, the full sign-off
-run and the project's final checks. No figure of timing on extracted wires exists yet; the
-last timing figures are those of the global routes above, where 398 endpoints missed hold by
-up to 214 ps. A hold repair on those parasitics, run apart from the flow, met hold with 811
-delay cells and buffers in 3 minutes (worst hold +5.0 ps), so the ECO stage is expected to
-close hold with a few hundred cells.
+The routed database (``build/flow/7_route.odb``) is saved.
 
-What the next run must change: the flow-state cache's gated groups, whose flops spread over
-30 um behind one gate, are the worst clock branches for skew, slew and hold; hold repair on
-the parasitics of the global routes belongs in the routing stage, ahead of detailed routing,
-so that the ECO stage has little left.
+ECO stage
+~~~~~~~~~
+
+The ECO stage extracted the routed wires with the kit's rules and read them at both corners.
+On the extracted wires, with SS and FF loaded together, the routed design gives::
+
+    eco: routed wns -11400.2 ps, tns -25066425.3 ps, hold -250.2 ps
+    [INFO RSZ-0046] Found 550 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 647 hold buffers.
+    eco: 835 cells new or resized
+
+The hold repair ended at +5.0 ps on the resizer's own estimate of the changed nets. The
+second detailed route that follows did not keep the routed wires: it assigned tracks to
+every net again and started its first pass over the whole die at the pace of a full route
+(a tenth in 1.8 minutes, 46 GB), so it would have taken over an hour. It was stopped, together
+with the stage, to keep the machine for the CI rehearsal, and no database of the ECO stage
+exists. Fill, the GDS, the hand-off views, the full sign-off run and the project's final
+checks have not run.
+
+================================== ============== ================ =========== ============
+Stage                              WNS (ps)       TNS (ps)         Hold (ps)   Area, macros
+================================== ============== ================ =========== ============
+detailed route, extracted wires    -11,400.2      -25,066,425      -250.2      25,176 um2
+================================== ============== ================ =========== ============
+
+What the next run must change: hold repair on the parasitics of the global routes belongs
+in the routing stage, ahead of detailed routing, since a repair on those parasitics, run
+apart from the flow, met hold with 811 cells in 3 minutes (worst hold +5.0 ps), while a
+repair after detailed routing costs a second full route. The flow-state cache's gated
+groups, whose flops spread over 30 um behind one gate, are the worst clock branches for
+skew, slew and hold.

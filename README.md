@@ -22,16 +22,17 @@ about 10 ns. Three parallel forms of the front were built and matched the refere
 met the clock at stage level (run r06), so that target stands in signoff/pending with its cause
 while layout work goes on from the serial front. Run r07 took the frozen design through the
 clock tree, with the scan chains reordered by clock leaf, to a global route without overflow
-and a detailed route with no marker left. The ECO stage, fill, the GDS, the hand-off views and
-the full `signoff` run have not yet run on it, so there is no sign-off verdict and no timing
-on extracted wires. Figures come from commit 01d0fde (RTL,
+and a detailed route with no marker left. On extracted wires the routed design misses setup by 11.4 ns
+and hold by 250 ps (550 endpoints). The ECO stage repaired hold with 647 cells, but its second
+detailed route re-routes the whole die and was stopped, so fill, the GDS, the hand-off views
+and the full `signoff` run have not run, and there is no sign-off verdict. Figures come from commit 01d0fde (RTL,
 bench, mutants, coverage) and run r07 (flow of commits 5671b76 and 31ad182 on that RTL).
 
 | Target | Limit | Measured | Where | State |
 |---|---|---|---|---|
-| core clock setup at SS, func and bist | 943.4 ps, WNS >= 0 at sign-off (-47 ps at placement) | WNS -9,972 ps placed, -9,987 ps after the tree, -10,853 ps on global routes | r07 | open: serial parser front in stage 5 (r06) |
+| core clock setup at SS, func and bist | 943.4 ps, WNS >= 0 at sign-off (-47 ps at placement) | WNS -9,972 ps placed, -9,987 ps after the tree, -10,853 ps on global routes, -11,400 ps on extracted wires | r07 | open: serial parser front in stage 5 (r06) |
 | scan shift setup | 10 ns | WNS -915 ps, placed | `make ci-flow`, 82437d3 | open: same paths |
-| hold at SS, TT, FF | >= 0 | -6.8 ps after the tree, +10.0 ps on placement wires after the hold round, -214 ps on global routes (398 endpoints) | r07 | open: left to the ECO stage after detailed routing |
+| hold at SS, TT, FF | >= 0 | -6.8 ps after the tree, +10.0 ps on placement wires after the hold round, -214 ps on global routes (398 endpoints), -250 ps on extracted wires after detailed routing (550 endpoints) | r07 | open: the ECO stage's repair is not yet routed |
 | clock skew and insertion at SS | under 30 ps, under 300 ps | 140 ps (114 ps over 98% of flops), 305 to 445 ps | r07 | open |
 | clock slew | 60 ps | 74 ps at SS | r07 | open |
 | latency, stream in to descriptor out | <= 11 cycles | 10 | `make bench`, 01d0fde | met |
