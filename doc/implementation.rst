@@ -249,9 +249,10 @@ corners:
   the new cells, and routes the changed nets again. It reports slew, capacitance and fanout
   misses before and after but does not repair them, because ``repair_design`` on routed
   parasitics covered under a tenth of the nets in 13 minutes (run r07). Its detailed route
-  assigns tracks to every net again and takes as long as the first route, so hold is best
-  closed on the parasitics of the global routes ahead of detailed routing, which the routing
-  stage does not yet do.
+  assigns tracks to every net again and takes as long as the first route, so the routing
+  stage also repairs hold on the parasitics of the global routes, with a margin of 5 ps,
+  and routes the new cells incrementally ahead of detailed routing (run r07: -214 ps to
+  -54 ps with 812 cells).
 
 Constraints by mode
 -------------------

@@ -54,6 +54,17 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_global.txt
 
+# hold again on the parasitics of the global routes, so that detailed routing
+# takes the new cells; after detailed routing a repair costs a second full
+# route (run r07)
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 10 -verbose
+set_dont_use $hold_cells
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_hold.rpt
+global_connect
+
 # asap7 has no antenna rules, so this is expected to find nothing; jumpers need no
 # diode cell, which the kit lacks
 set antennas [check_antennas -report_file $reports/antenna_global.txt]

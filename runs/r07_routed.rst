@@ -185,3 +185,18 @@ apart from the flow, met hold with 811 cells in 3 minutes (worst hold +5.0 ps), 
 repair after detailed routing costs a second full route. The flow-state cache's gated
 groups, whose flops spread over 30 um behind one gate, are the worst clock branches for
 skew, slew and hold.
+
+Hold on global routes
+~~~~~~~~~~~~~~~~~~~~~
+
+After the run, the routing stage was given a hold repair on the parasitics of the global
+routes, ahead of detailed routing, and run once more from the same tree database::
+
+    [INFO RSZ-0046] Found 522 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 812 hold buffers.
+    route: global route wns -10852.5 ps, tns -25094224.9 ps, hold -53.6 ps
+
+The worst hold slack on global routes went from -214.0 ps to -53.6 ps, without overflow, and
+the design area from 25,176 to 25,259 um2. The remainder comes from the nets that the
+incremental route changed after the repair. Detailed routing has not been run on this
+database.

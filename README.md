@@ -24,7 +24,8 @@ while layout work goes on from the serial front. Run r07 took the frozen design 
 clock tree, with the scan chains reordered by clock leaf, to a global route without overflow
 and a detailed route with no marker left. On extracted wires the routed design misses setup by 11.4 ns
 and hold by 250 ps (550 endpoints). The ECO stage repaired hold with 647 cells, but its second
-detailed route re-routes the whole die and was stopped, so fill, the GDS, the hand-off views
+detailed route re-routes the whole die and was stopped; hold repair now runs on the global
+routes instead (-214 ps to -54 ps with 812 cells), ahead of a detailed route not yet run, so fill, the GDS, the hand-off views
 and the full `signoff` run have not run, and there is no sign-off verdict. Figures come from commit 01d0fde (RTL,
 bench, mutants, coverage) and run r07 (flow of commits 5671b76 and 31ad182 on that RTL).
 
@@ -113,9 +114,9 @@ unusable in simulation. Both are fixed in the scan stitching from commit cb4cc4c
 gets its own name, and a driver left without loads is removed back to its tie), which the
 netlist of a test stitch confirmed; runs r05 and earlier predate the fix.
 
-`make ci` took 29 minutes from a clean clone of 81080d8 on this machine's 15 cores, most of it
-synthesis and placement; coverage, which joined it at RTL freeze, took 3.5 minutes alone on 4
-threads.
+`make ci` (`.ci/run`) took 40 minutes from a clean clone of 7547012 on this machine's 15
+cores, with routing runs beside it, most of it synthesis and placement; coverage, which joined
+it at RTL freeze, took 3.5 minutes alone on 4 threads.
 
 `build/` is a work folder that nothing in the repository contains; on a development machine it
 may be a link to a cache folder.
