@@ -58,7 +58,7 @@ $(BUILD)/stamps/global_route: $(BUILD)/6_cts.odb FORCE
 $(BUILD)/stamps/route: $(BUILD)/7_1_global_route.odb FORCE
 	$(STAMP) $< flow/detail_route.tcl flow/common.tcl $(SDC) -- "$(ROUTE_THREADS)"
 $(BUILD)/stamps/eco: $(BUILD)/7_route.odb FORCE
-	$(STAMP) $< flow/eco.tcl flow/common.tcl $(SDC)
+	$(STAMP) $< flow/eco.tcl flow/eco_route.tcl flow/common.tcl $(SDC) -- "$(ROUTE_THREADS)"
 $(BUILD)/stamps/final: $(BUILD)/7_2_eco.odb FORCE
 	$(STAMP) $< flow/final.tcl flow/common.tcl
 $(BUILD)/stamps/views: $(BUILD)/8_final.odb FORCE
@@ -177,7 +177,8 @@ $(BUILD)/7_route.odb: $(BUILD)/stamps/route
 eco: $(BUILD)/7_2_eco.odb
 $(BUILD)/7_2_eco.odb: $(BUILD)/stamps/eco
 	$(OPENROAD) flow/eco.tcl > $(BUILD)/logs/eco.log 2>&1 || (tail -20 $(BUILD)/logs/eco.log; exit 1)
-	grep "^eco:" $(BUILD)/logs/eco.log
+	openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco_route.tcl > $(BUILD)/logs/eco_route.log 2>&1 || (tail -20 $(BUILD)/logs/eco_route.log; exit 1)
+	grep "^eco:" $(BUILD)/logs/eco.log $(BUILD)/logs/eco_route.log
 
 final: $(BUILD)/8_final.odb
 $(BUILD)/8_final.odb: $(BUILD)/stamps/final

@@ -244,15 +244,18 @@ corners:
   taken hours. Hold repair alone may use the kit's delay cells (``HB1xp67`` to ``HB4xp67``,
   LVT and RVT), which give several buffers' delay for their area and are otherwise kept out
   with the other ``xp`` cells.
+- The routing stage repairs hold on the parasitics of the global routes, with a margin of
+  5 ps, and routes the new cells incrementally ahead of detailed routing (run r07: -214 ps
+  to -54 ps with 812 cells).
 - After detailed routing, the ECO stage (``flow/eco.tcl``) extracts the routed wires with
-  the kit's rules, repairs the hold misses that remain with a margin of 5 ps, places only
-  the new cells, and routes the changed nets again. It reports slew, capacitance and fanout
-  misses before and after but does not repair them, because ``repair_design`` on routed
-  parasitics covered under a tenth of the nets in 13 minutes (run r07). Its detailed route
-  assigns tracks to every net again and takes as long as the first route, so the routing
-  stage also repairs hold on the parasitics of the global routes, with a margin of 5 ps,
-  and routes the new cells incrementally ahead of detailed routing (run r07: -214 ps to
-  -54 ps with 812 cells).
+  the kit's rules, repairs slew and capacitance with ``repair_design`` and the hold misses
+  that remain with a margin of 5 ps, and legalizes only the new and resized cells. The
+  placement estimate puts less load on long nets of small drivers than extraction does, so
+  about a thousand nets that met the slew limit before routing broke it after (run r08).
+  The design is then routed again from a new global route in a session of its own
+  (``flow/eco_route.tcl``). An incremental global route from the routed database was still
+  in maze routing after 33 minutes, where a full one takes 10, and the detailed router on
+  a routed database assigns tracks to every net again in any case (runs r07 and r08).
 
 Constraints by mode
 -------------------

@@ -13,21 +13,20 @@ file mkdir $reports
 
 # parasitics of the routed wires; the kit has one set of extraction rules, so
 # both corners take the same
-proc extract {name} {
-    global platform build
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build/$name.spef
-    read_spef -corner SS $build/$name.spef
-    read_spef -corner FF $build/$name.spef
-}
 define_process_corner -ext_model_index 0 X
-extract 7_route
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/7_route.spef
+read_spef -corner SS $build/7_route.spef
+read_spef -corner FF $build/7_route.spef
 
 proc figures {label} {
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
     set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-    puts [format "eco: %s wns %.1f ps, tns %.1f ps, hold %.1f ps" $label $setup $tns $hold]
+    set slew [sta::max_slew_violation_count]
+    set cap [sta::max_capacitance_violation_count]
+    puts [format "eco: %s wns %.1f ps, tns %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+        $label $setup $tns $hold $slew $cap]
     return $hold
 }
 set hold [figures "routed"]
@@ -39,13 +38,26 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# slew and capacitance on the extracted wires. The placement estimate is below
+# the extracted load on long nets of small drivers, so 980 nets broke the slew
+# limit after routing (run r07) although the global route stage repaired them
+repair_design -verbose
+figures "after electrical repair"
+
 # hold with the delay cells. Setup repair is left out while the parser front
-# misses the clock by nanoseconds (see the tree stage), and electrical repair
-# too, since on global routes it covered under a tenth of the nets in 13
-# minutes; the reports before and after give its misses
+# misses the clock by nanoseconds
 unset_dont_use $hold_cells
-if {$hold < 0} {
+for {set round 0} {$round < 3} {incr round} {
+    set start [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    if {$start >= 0} {
+        break
+    }
     repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 10 -verbose
+    set end [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts [format "eco: hold round %d, worst hold slack %.1f ps to %.1f ps" $round $start $end]
+    if {$end <= $start} {
+        break
+    }
 }
 set_dont_use $hold_cells
 
@@ -62,30 +74,13 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $changed cells new or resized"
 
-if {$changed > 0} {
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-            $inst setPlacementStatus PLACED
-        }
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
     }
-    check_placement -verbose
-    global_connect
-
-    set_routing_layers -signal M2-M7 -clock M4-M7
-    set_global_routing_layer_adjustment M2-M7 0.15
-    global_route -start_incremental
-    global_route -end_incremental -congestion_report_file $reports/congestion.rpt
-    detailed_route \
-        -output_drc $reports/drc.rpt \
-        -verbose 1
-    if {![design_is_routed]} {
-        error "unrouted nets remain"
-    }
-    extract 7_2_eco
-    figures "after the change"
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_after.txt
-report_design_area
+check_placement -verbose
+global_connect
 
-write_db $build/7_2_eco.odb
+write_db $build/7_2_eco_placed.odb
