@@ -277,11 +277,13 @@ final-checks: views
 
 # every check at every level from the routed design, then the project's own
 # final checks, each a make target listed in FINAL_CHECKS
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 FINAL_CHECKS ?= final-checks
 SIGNOFF_OUT ?= build/signoff/l7p_slice
+SIGNOFF_ARGS ?=
 signoff: gds
 	status=0; \
-	$(SIGNOFF) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) views || status=1; \
 	for check in $(FINAL_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
