@@ -50,8 +50,42 @@ reason = "scan flops are swapped in and stitched by placement after synthesis"
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_hwdata[31:1]"]
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]",
+    "ahb_hwdata[1]", "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]",
+    "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]",
+    "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]",
+    "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "bursts are taken as single transfers, protection is not used, and the writable registers use bit 0 only"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.ahb.request_toggle", "u_control.regs.acknowledge_toggle", "u_control.regs.bist_done_held",
+    "u_control.core_reset_in_fabric.g_sync.chain.q", "u_control.fabric_reset_in_core.g_sync.chain.q"]
+reason = "request and acknowledge toggles of the register handshake, the held BIST done flag, and each reset's copy in the other domain, echoed back; each enters a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+to = ["u_control.core_reset_datapath.g_async.first", "u_control.core_reset_datapath.g_async.second",
+    "u_control.core_reset_in_core.g_sync.chain.first", "u_control.core_reset_in_fabric.g_sync.chain.first",
+    "u_control.fabric_reset_in_fabric.g_sync.chain.first", "u_control.fabric_reset_in_core.g_sync.chain.first"]
+reason = "each reset pin is asserted asynchronously and released through a two-stage synchronizer in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.ahb.command_address", "u_control.ahb.command_data", "u_control.ahb.command_write"]
+reason = "the AHB command is held in the fabric domain from the request toggle until the acknowledge returns, and the core loads from it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.regs.read_data", "u_control.regs.bist_fail_held", "u_control.regs.bist_macro_fail_held"]
+reason = "read data is held in the core domain from the request until the next request, and the fabric takes it on the synchronized acknowledge; the BIST result is held while bist_done is high and is read through its synchronized copy"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_control.regs.increment"]
+reason = "the stall event counts s_axis_tvalid against s_axis_tready, which the raw core reset gates low at once, so the stall increment can sample the assertion; the counters are cleared by the same core reset two edges later"
 
 [[coverage.exclude]]
 module = "l7p_ctx_manager"
