@@ -6,3 +6,4 @@ r04_ci_flow,2026-12-25,ad85d94 (RTL of 7f5aad1),placement and early,-9793.8 ps f
 r05_clock_tree_and_route,2026-12-25,01d0fde with the flow stages of 82437d3,global route (stopped after 35 extra rounds with overflow once the hold rounds added 13958 buffers),-10823.8 ps at global route,-21019683 ps after the tree,-465.4 ps at global route (SS and FF),0 at adjustment 0.15 (480 at 0.25 on the r04 netlist),not routed,25393 um2 with macros after the tree,12673 hold buffers after the tree; core skew 116 ps and clock slew 74 ps at SS; setup repair left out beyond a tenth of the period
 r06_parallel_front,2026-12-25,outside the design (serial front of 01d0fde in the tree),stage-level synthesis and harness placement,stage 5 at 5.5 ns (word facts); loop alone at 1.12 ns (table select),,,,,front 77.8k cells (word facts) against 29.7k serial,three parallel forms bit-exact against the unit test and the bench; none meets 943.4 ps; placed-timing stays pending
 r07_routed,2026-12-25,5751efd (flow) on the RTL of 01d0fde,detailed route (0 markers); ECO stage stopped in its second detailed route,-11400.2 ps on extracted wires (-10852.5 on global routes),-25066425 ps on extracted wires,-250.2 ps on extracted wires (550 endpoints; -214.0 on global routes),0 at adjustment 0.15 (40.5% of tracks),0 after 9 passes (263 left after 12 passes with the double-width trunk rule),25176 um2 with macros,scan chains reordered by clock leaf; 6727 hold buffers before routing (26631 in r05); 1541658 um of signal wire
+r08_signoff,2026-12-25,"e39c4e2, 18a318b and c5b1525 (flow) on the RTL of 01d0fde",GDS and full sign-off (SIGNOFF FAIL),-11071.4 ps at sign-off (SS; -2014.7 in shift),-23630000 ps at sign-off (SS),-129.0 ps at FF (411 endpoints; -56.8 at SS),0 (ECO global route at 41.3% of tracks),1 router marker after the ECO stage (M2 spacing at context bank 0); DRC deck passed on 95 of 475 windows,25361 um2 with macros,ECO stage: 802 slew buffers and 313 hold buffers then a full re-route; IR VDD 2.66% VSS 2.50% at 101.5 mW; skew 410.4 ps and insertion up to 743.9 ps at SS on extracted wires
