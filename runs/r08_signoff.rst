@@ -144,6 +144,14 @@ The entry under ``other`` is the stall counter's sampling of ``s_axis_tvalid`` a
 ``s_axis_tready``, which the raw core reset gates low at once; the counters are cleared by the
 same reset two edges later.
 
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` wrote the GDS, the abstract LEF, the netlist without physical cells, a Liberty
+timing model and a SPEF for each of SS, TT and FF (each corner in a session of its own, from
+the functional constraints without the input driving cells), and the SDC of each mode. None
+of them has been read back by a higher level.
+
 Final checks
 ~~~~~~~~~~~~
 
@@ -156,7 +164,9 @@ On the final netlist and database (``make final-checks``)::
     FAIL core_clk skew 410.4 ps is not under 30 ps
     FAIL core_clk insertion 743.9 ps is not under 300 ps
 
-Scan shift, the four-state reset run, BIST and the thirteen planted macro faults, utilization
+``make signoff`` ran them a second time after the views and exited with status 1, for the
+sign-off verdict and the clock tree check. Scan shift, the four-state reset run, BIST and the
+thirteen planted macro faults, utilization
 and SLVT share passed, and every planted bad input was refused. The clock-path slew check
 has nothing to measure, because no mode's constraints limit the slew of clock paths.
 

@@ -133,9 +133,8 @@ runs/signoff.csv is written by `signoff run --record` (through `make signoff
 SIGNOFF_ARGS=--record`) and holds the main figures of run r08, against which later runs are
 compared.
 
-`make ci` (`.ci/run`) took 40 minutes from a clean clone of 7547012 on this machine's 15
-cores, with routing runs beside it, most of it synthesis and placement; coverage, which joined
-it at RTL freeze, took 3.5 minutes alone on 4 threads.
+`make ci` (`.ci/run`) took 34 minutes from a clean clone of 9a62ad2 on this machine's 15
+cores, beside the r08 sign-off run, most of it synthesis and placement.
 
 `build/` is a work folder that nothing in the repository contains; on a development machine it
 may be a link to a cache folder.
