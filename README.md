@@ -34,8 +34,8 @@ carry the remaining hold misses and one pulse-width miss. Slew on 2,887 pins and
 capacitance on 22 break Liberty's limits after the ECO stage and its re-route. The function
 checks pass: bench, coverage, mutants, equivalence of the final and synthesized netlists,
 crossings and structure (after the configuration fix of 9a62ad2), and on the final netlist
-every bench run but one, whose BIST cycle count is one more than on RTL because the bench
-changes and reads the BIST pins at a clock edge. The rtl check, which compares the final
+every bench run but one, whose BIST cycle count is one more than on RTL; the bench
+changes and reads the BIST pins in the time step of a clock edge, which leaves their order to the simulator. The rtl check, which compares the final
 netlist with the RTL, reports 34 outputs, 90 registers and 552 macro inputs as differing,
 around the flow-state cache's age matrix; that has not been diagnosed (signoff/pending).
 
