@@ -49,18 +49,15 @@ add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
-# strap pairs in the pin channels, 3 um out from each macro's pin edge, where the
-# clock tree stage puts each macro's clock buffer. The macro grid's halo keeps the
-# core straps 2 um clear of every macro, which left one strap of each rail in a
-# 10 um channel, and the rails of a channel's far side fed from 4 um away
-# (18.6 mV at a macro clock buffer in run r08). Each strap takes copies of the
-# core grid's own via stacks where it crosses its rail's M2 rails and M6 straps.
+# straps added by query after pdngen, each with copies of the core grid's own via
+# stacks where it crosses its rail's M2 rails and M6 straps
 set m2 [[$block getTech] findLayer M2]
 set m5 [[$block getTech] findLayer M5]
 set m6 [[$block getTech] findLayer M6]
 set strap_width 120
 set pair_pitch 192
 set channel_offset [expr {3 * $dbu}]
+set halo [expr {2 * $dbu}]
 
 proc shapes_on {net layer} {
     set found {}
@@ -144,8 +141,122 @@ proc strap_clear {x0 x1 y0 y1} {
     return 1
 }
 
-# one strap pair for each column of pin edges, over the rows beside its macros
+# a VDD strap and a VSS strap 0.192 um west of it, from y0 to y1, with the via
+# stacks of the core grid where each crosses its rail's M2 rails and M6 straps
+proc add_strap_pair {vdd_x y0 y1} {
+    global block m5 shapes reference strap_width pair_pitch
+    set half [expr {$strap_width / 2}]
+    foreach {net_name x} [list VDD $vdd_x VSS [expr {$vdd_x - $pair_pitch}]] {
+        set net [$block findNet $net_name]
+        set swire [lindex [$net getSWires] 0]
+        lappend shapes($net_name,M5) [odb::dbSBox_create $swire $m5 [expr {$x - $half}] $y0 [expr {$x + $half}] $y1 STRIPE]
+        foreach {layer key} {M2 rail M6 cross} {
+            lassign $reference($net_name,$key) reference_x reference_y vias
+            foreach shape $shapes($net_name,$layer) {
+                set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+                if {[$shape xMin] < $x - $half && $x + $half < [$shape xMax] && $y0 < $y && $y < $y1} {
+                    copy_vias $swire $vias [expr {$x - $reference_x}] [expr {$y - $reference_y}]
+                }
+            }
+        }
+    }
+}
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_boxes [$inst getBBox]
+    }
+}
+
+# M5 at half the core pitch outside the pass-through column. Each clock leaf
+# buffer (BUFx24, about 80 uA) draws its current along the M1 and M2 rails to the
+# nearest strap, and that length gave 3 to 4 mV of the drop at every leaf buffer
+# in run r23. The column keeps the base pitch for the pass-through bus's vertical
+# wires on M5, and M6 stays at its pitch, since M6 over the banks is where
+# global routing overflowed in run r12.
+set column_x0 [$core xMax]
+set column_x1 [$core xMin]
+foreach bterm [$block getBTerms] {
+    if {[string match pt_in_* [$bterm getName]]} {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set column_x0 [expr {min($column_x0, [$box xMin])}]
+                set column_x1 [expr {max($column_x1, [$box xMax])}]
+            }
+        }
+    }
+}
+puts [format "pdn: pass-through column from x %.3f to %.3f" [expr {double($column_x0) / $dbu}] [expr {double($column_x1) / $dbu}]]
+
+lassign $reference(VDD,rail) core_vdd_x
+set step [expr {round(5.4 * $dbu)}]
+set first [expr {$core_vdd_x + $step / 2 - $step * (($core_vdd_x - [$core xMin]) / $step + 1)}]
+set dense_straps 0
+for {set vdd_x $first} {$vdd_x < [$core xMax]} {incr vdd_x $step} {
+    set x0 [expr {$vdd_x - $pair_pitch - $strap_width}]
+    set x1 [expr {$vdd_x + $strap_width}]
+    if {$x0 < [$core xMin] || $x1 > [$core xMax] || ($x1 > $column_x0 && $x0 < $column_x1)} {
+        continue
+    }
+
+    # the core's height less the halo of every macro under the pair
+    set cuts {}
+    foreach box $macro_boxes {
+        if {[$box xMin] - $halo < $x1 && $x0 < [$box xMax] + $halo} {
+            lappend cuts [list [expr {[$box yMin] - $halo}] [expr {[$box yMax] + $halo}]]
+        }
+    }
+    set y [$core yMin]
+    foreach cut [lsort -integer -index 0 $cuts] {
+        lassign $cut low high
+        if {$low - $y > 2 * $dbu && [strap_clear $x0 $x1 $y $low]} {
+            add_strap_pair $vdd_x $y $low
+            incr dense_straps
+        }
+        set y [expr {max($y, $high)}]
+    }
+    if {[$core yMax] - $y > 2 * $dbu && [strap_clear $x0 $x1 $y [$core yMax]]} {
+        add_strap_pair $vdd_x $y [$core yMax]
+        incr dense_straps
+    }
+}
+puts "pdn: $dense_straps strap pairs at half pitch"
+
+# strap pairs beside the macros' vertical edges. The macro grid's halo keeps the
+# core straps 2 um clear of every macro, so the rails beside a macro can run up to
+# 5.4 um from the last strap to a dead end. A clock buffer there dropped 18.6 mV in
+# run r08 (a pin channel) and 15.9 mV in run r23 (east of the data FIFO). A pair
+# goes 3 um out from each pin edge, where the clock tree stage puts each macro's
+# clock buffer, and just beyond the halo at each other edge that faces rows, over
+# the rows beside the macro and the corner pockets where a neighbour's halo cuts
+# the core straps back. One pair serves each column of stacked macros.
+proc over_macro {x0 x1 y0 y1} {
+    foreach box $::macro_boxes {
+        if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# the distance from a halo edge to the nearest core strap of a net on the rows' side
+proc strap_distance {net_name edge side y0 y1} {
+    set nearest 1e9
+    foreach shape $::shapes($net_name,M5) {
+        if {[$shape getDX] != $::strap_width || [$shape yMax] <= $y0 || [$shape yMin] >= $y1} {
+            continue
+        }
+        set distance [expr {$side * (([$shape xMin] + [$shape xMax]) / 2 - $edge)}]
+        if {$distance > 0 && $distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    return $nearest
+}
+
 set columns {}
+set near_strap [expr {1.35 * $dbu}]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -157,47 +268,46 @@ foreach inst [$block getInsts] {
             break
         }
     }
-    if {[$pin xMin] - [$box xMin] < [$box xMax] - [$pin xMax]} {
-        set vdd_x [expr {[$box xMin] - $channel_offset}]
-    } else {
-        set vdd_x [expr {[$box xMax] + $channel_offset}]
+    set pin_side [expr {[$pin xMin] - [$box xMin] < [$box xMax] - [$pin xMax] ? -1 : 1}]
+    set y0 [expr {max([$core yMin], [$box yMin] - $halo)}]
+    set y1 [expr {min([$core yMax], [$box yMax] + $halo)}]
+    foreach side {-1 1} {
+        set edge [expr {$side < 0 ? [$box xMin] - $halo : [$box xMax] + $halo}]
+        if {$side == $pin_side} {
+            set vdd_x [expr {$edge + $side * ($channel_offset - $halo)}]
+        } else {
+            if {[strap_distance VDD $edge $side $y0 $y1] < $near_strap && [strap_distance VSS $edge $side $y0 $y1] < $near_strap} {
+                continue
+            }
+            set vdd_x [expr {$edge + $side * 300 + ($side > 0 ? $pair_pitch : 0)}]
+        }
+        if {[over_macro [expr {$vdd_x - $pair_pitch - $strap_width}] [expr {$vdd_x + $strap_width}] $y0 $y1]} {
+            continue
+        }
+        set low $y0
+        set high $y1
+        if {[dict exists $columns $vdd_x]} {
+            lassign [dict get $columns $vdd_x] other_low other_high
+            set low [expr {min($low, $other_low)}]
+            set high [expr {max($high, $other_high)}]
+        }
+        dict set columns $vdd_x [list $low $high]
     }
-    set y0 [expr {max([$core yMin], [$box yMin] - 2 * $dbu)}]
-    set y1 [expr {min([$core yMax], [$box yMax] + 2 * $dbu)}]
-    if {[dict exists $columns $vdd_x]} {
-        lassign [dict get $columns $vdd_x] low high
-        set y0 [expr {min($y0, $low)}]
-        set y1 [expr {max($y1, $high)}]
-    }
-    dict set columns $vdd_x [list $y0 $y1]
 }
 
-set channel_straps 0
-set half [expr {$strap_width / 2}]
+set edge_straps 0
 dict for {vdd_x span} $columns {
     lassign $span y0 y1
-    set vss_x [expr {$vdd_x - $pair_pitch}]
-    if {![strap_clear [expr {$vss_x - $half}] [expr {$vdd_x + $half}] $y0 $y1]} {
-        puts [format "pdn: no channel straps at x %.3f, a strap is within spacing" [expr {double($vdd_x) / $dbu}]]
+    if {![strap_clear [expr {$vdd_x - $pair_pitch - $strap_width / 2}] [expr {$vdd_x + $strap_width / 2}] $y0 $y1]} {
+        puts [format "pdn: no edge straps at x %.3f, a strap is within spacing" [expr {double($vdd_x) / $dbu}]]
         continue
     }
-    foreach {net_name x} [list VDD $vdd_x VSS $vss_x] {
-        set net [$block findNet $net_name]
-        set swire [lindex [$net getSWires] 0]
-        odb::dbSBox_create $swire $m5 [expr {$x - $half}] $y0 [expr {$x + $half}] $y1 STRIPE
-        foreach {layer key} {M2 rail M6 cross} {
-            lassign $reference($net_name,$key) reference_x reference_y vias
-            foreach shape $shapes($net_name,$layer) {
-                set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
-                if {[$shape xMin] < $x - $half && $x + $half < [$shape xMax] && $y0 < $y && $y < $y1} {
-                    copy_vias $swire $vias [expr {$x - $reference_x}] [expr {$y - $reference_y}]
-                }
-            }
-        }
-    }
-    incr channel_straps
+    add_strap_pair $vdd_x $y0 $y1
+    puts [format "pdn: edge straps at x %.3f from y %.3f to %.3f" [expr {double($vdd_x) / $dbu}] \
+        [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}]]
+    incr edge_straps
 }
-puts "pdn: $channel_straps channel strap pairs"
+puts "pdn: $edge_straps edge strap pairs"
 
 # bumps: 16 um pads on a 48 um checkerboard from 24 um, fed where the rail's M9 straps cross them
 set pad 16.0
