@@ -240,7 +240,7 @@ proc over_macro {x0 x1 y0 y1} {
     return 0
 }
 
-# the distance from a halo edge to the nearest core strap of a net on the rows' side
+# the distance from a halo edge to the nearest strap of a net on the rows' side
 proc strap_distance {net_name edge side y0 y1} {
     set nearest 1e9
     foreach shape $::shapes($net_name,M5) {
@@ -256,7 +256,8 @@ proc strap_distance {net_name edge side y0 y1} {
 }
 
 set columns {}
-set near_strap [expr {1.35 * $dbu}]
+set near_strap [expr {round(1.35 * $dbu)}]
+set back_offset [expr {round(0.3 * $dbu)}]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -279,7 +280,7 @@ foreach inst [$block getInsts] {
             if {[strap_distance VDD $edge $side $y0 $y1] < $near_strap && [strap_distance VSS $edge $side $y0 $y1] < $near_strap} {
                 continue
             }
-            set vdd_x [expr {$edge + $side * 300 + ($side > 0 ? $pair_pitch : 0)}]
+            set vdd_x [expr {$edge + $side * $back_offset + ($side > 0 ? $pair_pitch : 0)}]
         }
         if {[over_macro [expr {$vdd_x - $pair_pitch - $strap_width}] [expr {$vdd_x + $strap_width}] $y0 $y1]} {
             continue
