@@ -145,7 +145,7 @@ same places.
 Layer   Width (um)   Pitch    Use
 ======= ============ ======== ============================================================
 M1, M2  0.018        0.54     rails on every row
-M5      0.12         5.4      vertical straps; 2.7 over the macros, in the macro grid
+M5      0.12         2.7      vertical straps; 5.4 in the pass-through column; 2.7 in the macro grid
 M6      0.288        5.4      horizontal straps
 M7      0.544        10.8     vertical straps
 M8      1.8          6.0      horizontal mesh, VSS 3 um above VDD
@@ -175,6 +175,20 @@ beside its macros, unless a core strap already stands there. Each of these strap
 copies of the core grid's own via stacks where it crosses an M2 rail or an M6 strap of its
 rail. With the first floorplan that adds seven pairs, and two columns already had one.
 
+Run r23 showed the same dead end at edges without pins. Data FIFO macros 1 and 3 have no pins
+on their east edge, the halo cut the core straps back there, and three clock leaf buffers on
+the rails beyond dropped 4.7 to 8.8 mV more than the cells around them. A pair therefore now
+goes just beyond the halo at every vertical macro edge that faces rows, pin edge or not, over
+the rows beside the macro and the corner pockets where a neighbour's halo cuts the core
+straps back, and none between macros that stand back to back. Every clock leaf buffer
+(``BUFx24``, about 80 uA in the estimate) also drew its current up to 2.7 um along the M1 and
+M2 rails to the nearest strap, which cost 3 to 4 mV at each one, so the grid stage adds M5
+pairs between the core straps, halving their pitch everywhere except in the pass-through
+column. The column is found from the ``pt_in_`` pins and keeps the base pitch on M5 and M7
+for the bus's vertical wires. M6 keeps its pitch, because M6 over the banks is where global
+routing overflowed in run r12. The new straps take 4.3% of the M5 tracks and 3.1% of the M3
+tracks, and the global route still ends with no overflow (42.86% of the tracks, run r25).
+
 Static drop is linear in current, so the specification's 3% at 1.25 times the virus power is
 2.4% at the virus power itself, on each rail. At the first placement the virus was estimated
 at 150 mW (116 mW of cells with every register and gate output toggling in half the cycles,
@@ -187,8 +201,11 @@ the mesh and channel straps above, the flow's analysis on the clock tree databas
 r12 gives 1.72% on VDD and 2.07% on VSS at 162 mW on one placement and 2.73% and 2.09% at
 158 mW on the final one (2.77% and 2.42% on that of r09). The 2.73% is a clock leaf buffer
 that the tree stage put just above descriptor FIFO macro 2, where the halos of that macro
-and of the macro beside it cut the core straps back, so the grid still has such pockets at
-macro corners.
+and of the macro beside it cut the core straps back. With the present netlist the same
+analysis gave 2.27% and 2.26% at 168.8 mW on the tree database of run r23, and with the
+edge pairs and the half-pitch M5 above, 2.02% and 1.42% at 169.0 mW (run r25). The worst
+points now lie in the pass-through column and the north-west corner, where the mesh itself
+carries most of the drop. Sign-off's ir check has not yet run on this grid.
 
 Power virus
 -----------
