@@ -95,11 +95,13 @@ module l7p_parse
   );
 
   // stalls, all from registers
-  logic keep_full;
+  logic word_valid;
+  logic later_pass;
   logic advance_down;
   logic advance_up;
 
-  assign advance_down = !keep_full && !seg_hold;
+  // stage 4 waits while stage 5 runs a later pass with the next word already in its input register
+  assign advance_down = !seg_hold && !(word_valid && later_pass);
   assign advance_up = advance_down && !s1_hold;
   assign pop = advance_up && skid_valid;
 
@@ -432,52 +434,71 @@ module l7p_parse
   assign looked_up.header = lk_state_hdr[P_HDR_LO +: HDR_USED];
   assign looked_up.length = lk_state_len[P_LEN_LO +: LEN_USED];
 
-  // stage 5 word and table, with a one-entry skid in front for the holds it decides
-  logic              word_valid;
-  logic [WORD_W-1:0] word;
+  // stage 5 input register, loaded on enables from registers; the pieces wait with the word
+  // because it enters the loop only after the last pass of the word ahead
+  logic [WORD_W-1:0] word_5;
   word_table_t       table_5;
-  logic [WORD_W-1:0] keep_word;
-  word_table_t       keep_table;
-  pieces_t           keep_pieces;
+  pieces_t           pieces_5;
+
+  // later passes read the restart outcomes, region table, tails and word from the pass register
+  typedef struct packed {
+    logic [WORD_W-1:0]     word;
+    pass_out_t [31:0][1:0] restart;
+    region_t [REGIONS-1:0] regions;
+    tail_t [4:1]           tails;
+  } later_t;
+
+  later_t later;
+  later_t later_next;
 
   logic [8:0] end_flow;
   logic       end_valid;
 
-  logic [255:0] data;
-  logic [5:0]   bytes;
-  logic         last;
-  logic [8:0]   flow;
+  logic [WORD_W-1:0] word;
+  logic [255:0]      data;
+  logic [5:0]        bytes;
+  logic              last;
+  logic [8:0]        flow;
+  word_table_t       table_view;
 
+  assign word = later_pass ? later.word : word_5;
   assign data = word[255:0];
   assign bytes = word[261:256];
   assign last = word[262];
   assign flow = word[271:263];
 
-  // stage 5 control, one pass whenever the output is free
+  always_comb begin
+    table_view = table_5;
+    if (later_pass) begin
+      table_view.bytes = later.word[261:256];
+      table_view.regions = later.regions;
+      table_view.tails = later.tails;
+    end
+  end
+
+  // stage 5 control: a later pass from the pass register, or the first pass of the input word
   logic run;
+  logic first_pass;
   logic finish;
   logic more;
-  logic take;
-  logic from_keep;
-  logic from_four;
-  logic to_keep;
-  logic prior_valid;
-  logic [8:0] prior_flow;
+  logic load_5;
+  logic waiting;
   logic enter;
   logic enter_same;
+  logic prior_valid;
+  logic [8:0] prior_flow;
   logic [WORD_W-1:0] entering;
   pieces_t entering_pieces;
 
-  assign run = word_valid && !seg_hold;
-  assign take = !seg_hold && (!word_valid || !more);
-  assign from_keep = take && keep_full;
-  assign from_four = take && !keep_full && leave_four;
-  assign to_keep = leave_four && !take;
-  assign prior_valid = word_valid || end_valid;
-  assign prior_flow = word_valid ? flow : end_flow;
-  assign enter = from_keep || from_four;
-  assign entering = from_keep ? keep_word : stage_word[4];
-  assign entering_pieces = from_keep ? keep_pieces : looked_up;
+  assign run = !seg_hold && (later_pass || word_valid);
+  assign first_pass = run && !later_pass;
+  assign load_5 = leave_four;
+  assign waiting = later_pass && word_valid;
+  assign enter = later_pass ? run && !more && (word_valid || leave_four) : leave_four && (!word_valid || !more);
+  assign entering = waiting ? word_5 : stage_word[4];
+  assign entering_pieces = waiting ? pieces_5 : looked_up;
+  assign prior_valid = later_pass || word_valid || end_valid;
+  assign prior_flow = later_pass || word_valid ? flow : end_flow;
   assign enter_same = prior_valid && entering[271:263] == prior_flow;
 
   // a counter below 128 gives the small value of an open count
@@ -510,7 +531,6 @@ module l7p_parse
     end
   end
 
-  logic        later_pass;
   logic        pass_chunk;
   logic [4:0]  pass_first;
   logic [4:0]  pass_last;
@@ -530,8 +550,8 @@ module l7p_parse
     .last         (last),
     .enter        (enter),
     .enter_same   (enter_same),
-    .word         (table_5),
-    .pass_restart (table_5.restart),
+    .word         (table_view),
+    .pass_restart (later.restart),
     .next_bytes   (entering[261:256]),
     .lk_ctrl      (lk_ctrl),
     .lk_data      (lk_data),
@@ -556,16 +576,10 @@ module l7p_parse
   always_ff @(posedge clk) begin
     if (rst) begin
       word_valid <= 1'b0;
-      keep_full <= 1'b0;
       end_valid <= 1'b0;
     end else begin
-      if (take) begin
-        word_valid <= keep_full || leave_four;
-      end
-      if (from_keep) begin
-        keep_full <= 1'b0;
-      end else if (to_keep) begin
-        keep_full <= 1'b1;
+      if (advance_down) begin
+        word_valid <= stage_valid[4];
       end
       if (finish) begin
         end_valid <= 1'b1;
@@ -573,25 +587,36 @@ module l7p_parse
     end
   end
 
-  // skid, stage 5 word and table
   l7p_gated_register #(
     .WIDTH (WORD_W + $bits(word_table_t) + $bits(pieces_t))
-  ) keep_register (
-    .clk     (clk),
-    .enable  (to_keep),
-    .scan_en (scan_en),
-    .d       ({stage_word[4], table_4, looked_up}),
-    .q       ({keep_word, keep_table, keep_pieces})
-  );
-
-  l7p_gated_register #(
-    .WIDTH (WORD_W + $bits(word_table_t))
   ) word_register (
     .clk     (clk),
-    .enable  (enter),
+    .enable  (load_5),
     .scan_en (scan_en),
-    .d       (from_keep ? {keep_word, keep_table} : {stage_word[4], table_4}),
-    .q       ({word, table_5})
+    .d       ({stage_word[4], table_4, looked_up}),
+    .q       ({word_5, table_5, pieces_5})
+  );
+
+  // a later pass follows a region end at lane 30 at the latest and never opens the first line's
+  // value, so the outcomes after lane 31 and those two region entries are not kept
+  always_comb begin
+    later_next.word = word_5;
+    later_next.restart = table_5.restart;
+    later_next.restart[31] = '0;
+    later_next.regions = table_5.regions;
+    later_next.regions[RG_ZERO] = '0;
+    later_next.regions[RG_COLON] = '0;
+    later_next.tails = table_5.tails;
+  end
+
+  l7p_gated_register #(
+    .WIDTH ($bits(later_t))
+  ) later_register (
+    .clk     (clk),
+    .enable  (first_pass),
+    .scan_en (scan_en),
+    .d       (later_next),
+    .q       (later)
   );
 
   always_ff @(posedge clk) begin
@@ -702,7 +727,7 @@ module l7p_parse
     if (rst) begin
       seg_valid <= 1'b0;
     end else if (!seg_hold) begin
-      seg_valid <= word_valid;
+      seg_valid <= later_pass || word_valid;
     end
   end
 
