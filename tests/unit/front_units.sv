@@ -148,11 +148,9 @@ module l7p_parse
     );
   end
 
-  logic load_2;
   logic load_3;
   logic load_4;
 
-  assign load_2 = advance_up && stage_valid[1];
   assign load_3 = advance_down && stage_valid[2];
   assign load_4 = advance_down && stage_valid[3];
 
@@ -168,7 +166,7 @@ module l7p_parse
   assign df_wr_last = stage_word[1][262];
   assign df_wr_flow = stage_word[1][271:263];
 
-  // lane classes, formed in stage 1 and carried into stage 3
+  // lane classes, formed again from the word in stages 2 and 3 rather than carried in registers
   typedef struct packed {
     logic [31:0] valid;
     logic [31:0] cr;
@@ -204,25 +202,8 @@ module l7p_parse
   classes_t classes_2;
   classes_t classes_3;
 
-  l7p_gated_register #(
-    .WIDTH ($bits(classes_t))
-  ) classes_2_register (
-    .clk     (clk),
-    .enable  (load_2),
-    .scan_en (scan_en),
-    .d       (classify(stage_word[1][255:0], stage_word[1][261:256])),
-    .q       (classes_2)
-  );
-
-  l7p_gated_register #(
-    .WIDTH ($bits(classes_t))
-  ) classes_3_register (
-    .clk     (clk),
-    .enable  (load_3),
-    .scan_en (scan_en),
-    .d       (classes_2),
-    .q       (classes_3)
-  );
+  assign classes_2 = classify(stage_word[2][255:0], stage_word[2][261:256]);
+  assign classes_3 = classify(stage_word[3][255:0], stage_word[3][261:256]);
 
   // stage 2, line facts at every lane
   logic [31:0]       after_lf;
