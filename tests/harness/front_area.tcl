@@ -15,8 +15,9 @@ set groups {
   nodes {blocks.*}
   keep {keep_register.*}
   input {word_register.*}
+  later {later_register.*}
   loop {loop.*}
-  pass {pass_register.*}
+  lanes {pass_register.* lane_register.*}
 }
 
 proc master_area {master} {
@@ -30,7 +31,7 @@ proc is_gate {inst} {
 
 set block [ord::get_db_block]
 set names {}
-foreach {name pattern} $groups {
+foreach {name patterns} $groups {
     lappend names $name
 }
 lappend names control outputs
@@ -41,10 +42,11 @@ foreach inst [$block getInsts] {
         continue
     }
     set owner control
-    foreach {name pattern} $groups {
-        if {[string match $pattern $inst_name]} {
-            set owner $name
-            break
+    foreach {name patterns} $groups {
+        foreach pattern $patterns {
+            if {[string match $pattern $inst_name]} {
+                set owner $name
+            }
         }
     }
     set register($inst_name) $owner
@@ -106,8 +108,17 @@ foreach inst [$block getInsts] {
         continue
     }
     set owner shared
-    if {[info exists feeds($inst_name)] && [llength [lsort -unique $feeds($inst_name)]] == 1} {
-        set owner [lindex $feeds($inst_name) 0]
+    if {[info exists feeds($inst_name)]} {
+        set fed [lsort -unique $feeds($inst_name)]
+        if {[llength $fed] == 1} {
+            set owner [lindex $fed 0]
+        } else {
+            set key [join $fed +]
+            if {![info exists shared_area($key)]} {
+                set shared_area($key) 0.0
+            }
+            set shared_area($key) [expr {$shared_area($key) + $area}]
+        }
     }
     incr cells($owner)
     set logic_area($owner) [expr {$logic_area($owner) + $area}]
@@ -118,5 +129,15 @@ foreach name [concat $names shared] {
     set sum [expr {$flop_area($name) + $gate_area($name) + $logic_area($name)}]
     puts [format "area: %-8s %7d %10.1f %9.1f %8d %10.1f %10.1f" $name $flops($name) $flop_area($name) \
         $gate_area($name) $cells($name) $logic_area($name) $sum]
+}
+set sharing {}
+foreach key [array names shared_area] {
+    lappend sharing [list $shared_area($key) $key]
+}
+foreach item [lsort -real -decreasing -index 0 $sharing] {
+    lassign $item area key
+    if {$area >= 20.0} {
+        puts [format "area: shared by %s %.1f um2" $key $area]
+    }
 }
 puts [format "area: total %d cells, %d flops, %.1f um2 with scan flops" $total_cells $total_flops $total_area]

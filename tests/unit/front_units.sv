@@ -714,7 +714,7 @@ module l7p_parse
 
   l7p_gated_register #(
     .WIDTH ($bits(pass_start_t) + $bits(l7p_front_lanes_pkg::facts_t) + $bits(l7p_front_lanes_pkg::piece_t))
-  ) pass_register (
+  ) lane_register (
     .clk     (clk),
     .enable  (run),
     .scan_en (scan_en),
