@@ -27,7 +27,10 @@ module l7p_front_blocks_nodes
   input  logic              length_above_zero,
   input  logic [7:0]        length_small,
   input  logic [31:0][3:0]  chunk_digits,
-  input  logic [31:0][31:0] chunk_value,
+  input  logic [31:0][4:0]  chunk_low,
+  input  logic [31:0]       chunk_short,
+  input  logic [31:0]       chunk_nonzero,
+  input  logic [CHUNK_GROUPS-1:0][31:0] chunk_group,
   input  logic [31:0]       chunk_ext_found,
   input  logic [31:0]       chunk_error_found,
   input  logic [31:0][2:0]  start_http,
@@ -212,22 +215,19 @@ module l7p_front_blocks_nodes
     return {low[5] ? upper ^ zero_below : upper, low[4:0]};
   endfunction
 
-  // chunk-size lines by groups of three lanes
+  // chunk-size lines by groups of three lanes, whose values stage 2 has already joined
   logic [CHUNK_GROUPS-1:0][31:0] chunk_left;
 
   always_comb begin
     for (int g = 0; g < CHUNK_GROUPS; g++) begin
-      logic [31:0] value;
-      logic [4:0]  room;
-      value = '0;
+      logic [4:0] room;
       room = '0;
       for (int t = 3 * g; t < 3 * g + 3 && t < LANES; t++) begin
         logic pick;
         pick = line_start[t] && !chunk_error_found[t];
-        value = value | ({32{pick}} & chunk_value[t]);
         room = room | ({5{pick & lf_found[t]}} & 5'(bytes - 6'd1 - 6'(lf_lane[t])));
       end
-      chunk_left[g] = less(value, room);
+      chunk_left[g] = less(chunk_group[g], room);
     end
   end
 
@@ -258,8 +258,8 @@ module l7p_front_blocks_nodes
       node[x].chunked = header_rest.chunked;
       node[x].start_pending = !lf_line_after[x];
       node[x].extension = chunk_ext_found[x];
-      node[x].ends = chunk_value[x][31:5] == '0 && {1'b0, chunk_value[x][4:0]} <= room;
-      node[x].end_lane = lf + chunk_value[x][4:0];
+      node[x].ends = chunk_short[x] && {1'b0, chunk_low[x]} <= room;
+      node[x].end_lane = lf + chunk_low[x];
       node[x].chunk_pending = !lf_line_after[x];
       node[x].blank = blank[x];
 
@@ -289,7 +289,7 @@ module l7p_front_blocks_nodes
         node[x].chunk = S_ERROR;
       end else if (!lf_found[x]) begin
         node[x].chunk = S_OPEN;
-      end else if (chunk_value[x] != '0) begin
+      end else if (chunk_nonzero[x]) begin
         node[x].chunk = room == 6'd0 ? S_DATA_END : S_DATA_STOP;
       end else if (trailer_rest.found && !trailer_rest.blank) begin
         node[x].chunk = S_ERROR;

@@ -81,7 +81,10 @@ module l7p_front_blocks_top
   logic              length_above_zero;
   logic [7:0]        length_small;
   logic [31:0][3:0]  chunk_digits;
-  logic [31:0][31:0] chunk_value;
+  logic [31:0][4:0]  chunk_low;
+  logic [31:0]       chunk_short;
+  logic [31:0]       chunk_nonzero;
+  logic [10:0][31:0] chunk_group;
   logic [31:0]       chunk_ext_found;
   logic [31:0]       chunk_error_found;
   logic [31:0][4:0]  chunk_error_lane;
@@ -131,7 +134,10 @@ module l7p_front_blocks_top
     .length_above_zero   (length_above_zero),
     .length_small        (length_small),
     .chunk_digits        (chunk_digits),
-    .chunk_value         (chunk_value),
+    .chunk_low           (chunk_low),
+    .chunk_short         (chunk_short),
+    .chunk_nonzero       (chunk_nonzero),
+    .chunk_group         (chunk_group),
     .chunk_ext_found     (chunk_ext_found),
     .chunk_error_found   (chunk_error_found),
     .chunk_error_lane    (chunk_error_lane),
@@ -195,7 +201,10 @@ module l7p_front_blocks_top
     .length_above_zero   (length_above_zero),
     .length_small        (length_small),
     .chunk_digits        (chunk_digits),
-    .chunk_value         (chunk_value),
+    .chunk_low           (chunk_low),
+    .chunk_short         (chunk_short),
+    .chunk_nonzero       (chunk_nonzero),
+    .chunk_group         (chunk_group),
     .chunk_ext_found     (chunk_ext_found),
     .chunk_error_found   (chunk_error_found),
     .start_http          (start_http),

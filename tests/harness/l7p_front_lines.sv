@@ -40,7 +40,10 @@ module l7p_front_lines (
   output logic [7:0]        length_small,
 
   output logic [31:0][3:0]  chunk_digits,
-  output logic [31:0][31:0] chunk_value,
+  output logic [31:0][4:0]  chunk_low,
+  output logic [31:0]       chunk_short,
+  output logic [31:0]       chunk_nonzero,
+  output logic [10:0][31:0] chunk_group,
   output logic [31:0]       chunk_ext_found,
   output logic [31:0]       chunk_error_found,
   output logic [31:0][4:0]  chunk_error_lane,
@@ -57,6 +60,9 @@ module l7p_front_lines (
   localparam int LANES = 32;
   // lanes past the word read as outside it, so that a match can look 17 lanes ahead
   localparam int SPAN = LANES + 18;
+
+  // two valid chunk-size lines start at least three lanes apart
+  localparam int GROUPS = (LANES + 2) / 3;
 
   localparam logic [8*14-1:0] LENGTH_NAME = "content-length";
   localparam logic [8*17-1:0] ENCODING_NAME = "transfer-encoding";
@@ -505,7 +511,10 @@ module l7p_front_lines (
     logic                   length_above_zero;
     logic [7:0]             length_small;
     logic [LANES-1:0][3:0]  chunk_digits;
-    logic [LANES-1:0][31:0] chunk_value;
+    logic [LANES-1:0][4:0]  chunk_low;
+    logic [LANES-1:0]       chunk_short;
+    logic [LANES-1:0]       chunk_nonzero;
+    logic [GROUPS-1:0][31:0] chunk_group;
     logic [LANES-1:0]       chunk_ext_found;
     logic [LANES-1:0]       chunk_error_found;
     logic [LANES-1:0][4:0]  chunk_error_lane;
@@ -547,7 +556,12 @@ module l7p_front_lines (
       end
 
       facts.chunk_digits[s] = size_digits[s];
-      facts.chunk_value[s] = size_value[s];
+      facts.chunk_low[s] = size_value[s][4:0];
+      facts.chunk_short[s] = size_value[s][31:5] == '0;
+      facts.chunk_nonzero[s] = size_value[s] != '0;
+      if (in_word[s] && line_start[s] && !size_error[s]) begin
+        facts.chunk_group[s / 3] |= size_value[s];
+      end
       facts.chunk_ext_found[s] = size_ext[s];
       facts.chunk_error_found[s] = size_error[s];
       facts.chunk_error_lane[s] = size_error_lane[s];
@@ -605,7 +619,10 @@ module l7p_front_lines (
   assign length_above_zero = held.length_above_zero;
   assign length_small = held.length_small;
   assign chunk_digits = held.chunk_digits;
-  assign chunk_value = held.chunk_value;
+  assign chunk_low = held.chunk_low;
+  assign chunk_short = held.chunk_short;
+  assign chunk_nonzero = held.chunk_nonzero;
+  assign chunk_group = held.chunk_group;
   assign chunk_ext_found = held.chunk_ext_found;
   assign chunk_error_found = held.chunk_error_found;
   assign chunk_error_lane = held.chunk_error_lane;

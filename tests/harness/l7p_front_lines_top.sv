@@ -76,7 +76,10 @@ module l7p_front_lines_top (
   logic              length_above_zero;
   logic [7:0]        length_small;
   logic [31:0][3:0]  chunk_digits;
-  logic [31:0][31:0] chunk_value;
+  logic [31:0][4:0]  chunk_low;
+  logic [31:0]       chunk_short;
+  logic [31:0]       chunk_nonzero;
+  logic [10:0][31:0] chunk_group;
   logic [31:0]       chunk_ext_found;
   logic [31:0]       chunk_error_found;
   logic [31:0][4:0]  chunk_error_lane;
@@ -126,7 +129,10 @@ module l7p_front_lines_top (
     .length_above_zero   (length_above_zero),
     .length_small        (length_small),
     .chunk_digits        (chunk_digits),
-    .chunk_value         (chunk_value),
+    .chunk_low           (chunk_low),
+    .chunk_short         (chunk_short),
+    .chunk_nonzero       (chunk_nonzero),
+    .chunk_group         (chunk_group),
     .chunk_ext_found     (chunk_ext_found),
     .chunk_error_found   (chunk_error_found),
     .chunk_error_lane    (chunk_error_lane),
@@ -140,15 +146,15 @@ module l7p_front_lines_top (
   );
 
   // every result reaches the output through a parity register per field, so that none is removed
-  logic [33:0] parity;
+  logic [36:0] parity;
 
   always_ff @(posedge clk) begin
     parity <= {^after_lf, ^lf_found, ^lf_lane, ^empty_line, ^cr_found,
                ^name_stop_found, ^name_stop_lane, ^name_colon, ^name_length, ^name_encoding,
                ^name_code, ^header_error_found, ^header_error_lane, ^trailer_error_found,
                ^trailer_error_lane, length_found, ^length_line, ^length_digits, ^length_bcd,
-               length_trailing, length_above_zero, ^length_small, ^chunk_digits, ^chunk_value,
-               ^chunk_ext_found, ^chunk_error_found, ^chunk_error_lane, ^start_ok, ^start_http,
+               length_trailing, length_above_zero, ^length_small, ^chunk_digits, ^chunk_low, ^chunk_short,
+               ^chunk_nonzero, ^chunk_group, ^chunk_ext_found, ^chunk_error_found, ^chunk_error_lane, ^start_ok, ^start_http,
                ^start_space_found, ^start_space_lane, ^start_status, ^start_error_found,
                ^start_error_lane};
     serial_out <= ^parity;

@@ -38,7 +38,10 @@ module front_lines_tb;
   logic              length_above_zero;
   logic [7:0]        length_small;
   logic [31:0][3:0]  chunk_digits;
-  logic [31:0][31:0] chunk_value;
+  logic [31:0][4:0]  chunk_low;
+  logic [31:0]       chunk_short;
+  logic [31:0]       chunk_nonzero;
+  logic [10:0][31:0] chunk_group;
   logic [31:0]       chunk_ext_found;
   logic [31:0]       chunk_error_found;
   logic [31:0][4:0]  chunk_error_lane;
@@ -88,7 +91,10 @@ module front_lines_tb;
     .length_above_zero   (length_above_zero),
     .length_small        (length_small),
     .chunk_digits        (chunk_digits),
-    .chunk_value         (chunk_value),
+    .chunk_low           (chunk_low),
+    .chunk_short         (chunk_short),
+    .chunk_nonzero       (chunk_nonzero),
+    .chunk_group         (chunk_group),
     .chunk_ext_found     (chunk_ext_found),
     .chunk_error_found   (chunk_error_found),
     .chunk_error_lane    (chunk_error_lane),
@@ -498,6 +504,7 @@ module front_lines_tb;
     bit          line_start [32];
     bit          length_expected;
     bit          length_checked;
+    bit [10:0][31:0] group_expected;
     int          length_start;
     header_walk_t length_walk;
 
@@ -523,6 +530,7 @@ module front_lines_tb;
 
     length_expected = 0;
     length_checked = 1;
+    group_expected = '0;
     for (int s = 0; s < 32; s++) begin
       bit lf_seen;
       bit cr_seen;
@@ -565,7 +573,12 @@ module front_lines_tb;
       // line without error is before its LF or, with the line open, on the word's last byte
       chunk = walk_chunk(s, line_start[s]);
       expect_equal("chunk_digits", s, chunk.digits, chunk_digits[s]);
-      expect_equal("chunk_value", s, chunk.value, chunk_value[s]);
+      expect_equal("chunk_low", s, chunk.value[4:0], chunk_low[s]);
+      expect_equal("chunk_short", s, chunk.value[31:5] == 0, chunk_short[s]);
+      expect_equal("chunk_nonzero", s, chunk.value != 0, chunk_nonzero[s]);
+      if (line_start[s] && !chunk.error) begin
+        group_expected[s / 3] |= chunk.value;
+      end
       expect_lane("chunk_ext", s, chunk.ext, chunk.ext_lane, chunk_ext_found[s], s + chunk_digits[s]);
       expect_lane("chunk_error", s, chunk.error, chunk.error_lane, chunk_error_found[s], chunk_error_lane[s]);
       if (chunk.cr && !chunk.error) begin
@@ -595,6 +608,10 @@ module front_lines_tb;
           end
         end
       end
+    end
+
+    for (int g = 0; g < 11; g++) begin
+      expect_equal("chunk_group", g, group_expected[g], chunk_group[g]);
     end
 
     // the word's Content-Length value, when every Content-Length line is free of errors
