@@ -34,7 +34,7 @@ set names {}
 foreach {name patterns} $groups {
     lappend names $name
 }
-lappend names control outputs
+lappend names control stage6 writes
 
 foreach inst [$block getInsts] {
     set inst_name [$inst getName]
@@ -57,8 +57,14 @@ foreach inst [$block getInsts] {
 # feeds or else counted as shared
 foreach name $names {
     set sinks {}
-    if {$name eq "outputs"} {
-        set sinks [get_ports -quiet * -filter "direction == output"]
+    if {$name eq "stage6"} {
+        set sinks [get_ports -quiet seg_* -filter "direction == output"]
+    } elseif {$name eq "writes"} {
+        foreach port [get_ports -quiet * -filter "direction == output"] {
+            if {![string match seg_* [get_full_name $port]]} {
+                lappend sinks $port
+            }
+        }
     } elseif {[info exists members($name)]} {
         foreach inst_name $members($name) {
             foreach pin [get_pins -quiet -of_objects [get_cells $inst_name] -filter "direction == input"] {
