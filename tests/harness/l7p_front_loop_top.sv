@@ -40,28 +40,46 @@ module l7p_front_loop_top
 
   assign word = input_q;
 
-  // later passes read the restart outcomes from their own register, which loads when the word's
-  // first pass runs, so that the input register can take the next word
-  logic                  first_pass;
-  pass_out_t [31:0][1:0] pass_restart;
+  // later passes read the restart outcomes, region table, tails and byte count from the pass
+  // register, which loads when the word's first pass runs, so that the input register can take the
+  // next word; the loop sees them through a select by the registered later-pass flag
+  typedef struct packed {
+    pass_out_t [31:0][1:0] restart;
+    region_t [REGIONS-1:0] regions;
+    tail_t [4:1]           tails;
+    logic [5:0]            bytes;
+  } later_t;
+
+  logic        first_pass;
+  later_t      later;
+  logic        later_pass;
+  word_table_t table_view;
 
   always_ff @(posedge clk) begin
     first_pass <= load;
   end
 
   l7p_gated_register #(
-    .WIDTH ($bits(pass_restart))
+    .WIDTH ($bits(later_t))
   ) pass_register (
     .clk     (clk),
     .enable  (first_pass),
     .scan_en (scan_en),
-    .d       (word.table_word.restart),
-    .q       (pass_restart)
+    .d       ({word.table_word.restart, word.table_word.regions, word.table_word.tails, word.table_word.bytes}),
+    .q       (later)
   );
+
+  always_comb begin
+    table_view = word.table_word;
+    if (later_pass) begin
+      table_view.bytes = later.bytes;
+      table_view.regions = later.regions;
+      table_view.tails = later.tails;
+    end
+  end
 
   logic        more;
   logic        finish;
-  logic        later_pass;
   logic [4:0]  pass_first;
   logic [4:0]  pass_last;
   logic [4:0]  start_ctrl;
@@ -80,8 +98,8 @@ module l7p_front_loop_top
     .last         (word.last),
     .enter        (word.enter),
     .enter_same   (word.enter_same),
-    .word         (word.table_word),
-    .pass_restart (pass_restart),
+    .word         (table_view),
+    .pass_restart (later.restart),
     .next_bytes   (word.next_bytes),
     .lk_ctrl      (word.lk_ctrl),
     .lk_data      (word.lk_data),
