@@ -16,7 +16,7 @@ module l7p_front_blocks_nodes
   input  logic [31:0]       name_stop_found,
   input  logic [31:0]       name_length,
   input  logic [31:0]       name_encoding,
-  input  logic [31:0][4:0]  name_code,
+  input  logic [4:0]        open_name,
   input  logic [31:0]       header_error_found,
   input  logic [31:0]       trailer_error_found,
   input  logic              length_found,
@@ -26,7 +26,7 @@ module l7p_front_blocks_nodes
   input  logic              length_trailing,
   input  logic              length_above_zero,
   input  logic [7:0]        length_small,
-  input  logic [31:0][3:0]  chunk_digits,
+  input  logic [3:0]        open_digits,
   input  logic [31:0][4:0]  chunk_low,
   input  logic [31:0]       chunk_short,
   input  logic [31:0]       chunk_nonzero,
@@ -149,15 +149,13 @@ module l7p_front_blocks_nodes
     last_cr = |(last_lane & cr_found);
     last_stop = 1'b0;
     last_length = 1'b0;
-    last_name = '0;
-    last_digits = '0;
+    last_name = open_name;
+    last_digits = open_digits;
     last_extension = 1'b0;
     last_alone = 1'b0;
     for (int t = 0; t < LANES; t++) begin
       last_stop = last_stop | (last_start[t] & name_stop_found[t]);
       last_length = last_length | (last_start[t] & length_at[t]);
-      last_name = last_name | ({5{last_start[t]}} & name_code[t]);
-      last_digits = last_digits | ({4{last_start[t]}} & chunk_digits[t]);
       last_extension = last_extension | (last_start[t] & chunk_ext_found[t]);
       last_alone = last_alone | (last_start[t] & last_lane[t]);
     end

@@ -68,7 +68,7 @@ module l7p_front_blocks_top
   logic [31:0]       name_colon;
   logic [31:0]       name_length;
   logic [31:0]       name_encoding;
-  logic [31:0][4:0]  name_code;
+  logic [4:0]        open_name;
   logic [31:0]       header_error_found;
   logic [31:0][4:0]  header_error_lane;
   logic [31:0]       trailer_error_found;
@@ -80,7 +80,7 @@ module l7p_front_blocks_top
   logic              length_trailing;
   logic              length_above_zero;
   logic [7:0]        length_small;
-  logic [31:0][3:0]  chunk_digits;
+  logic [3:0]        open_digits;
   logic [31:0][4:0]  chunk_low;
   logic [31:0]       chunk_short;
   logic [31:0]       chunk_nonzero;
@@ -121,7 +121,7 @@ module l7p_front_blocks_top
     .name_colon          (name_colon),
     .name_length         (name_length),
     .name_encoding       (name_encoding),
-    .name_code           (name_code),
+    .open_name           (open_name),
     .header_error_found  (header_error_found),
     .header_error_lane   (header_error_lane),
     .trailer_error_found (trailer_error_found),
@@ -133,7 +133,7 @@ module l7p_front_blocks_top
     .length_trailing     (length_trailing),
     .length_above_zero   (length_above_zero),
     .length_small        (length_small),
-    .chunk_digits        (chunk_digits),
+    .open_digits         (open_digits),
     .chunk_low           (chunk_low),
     .chunk_short         (chunk_short),
     .chunk_nonzero       (chunk_nonzero),
@@ -190,7 +190,7 @@ module l7p_front_blocks_top
     .name_stop_found     (name_stop_found),
     .name_length         (name_length),
     .name_encoding       (name_encoding),
-    .name_code           (name_code),
+    .open_name           (open_name),
     .header_error_found  (header_error_found),
     .trailer_error_found (trailer_error_found),
     .length_found        (length_found),
@@ -200,7 +200,7 @@ module l7p_front_blocks_top
     .length_trailing     (length_trailing),
     .length_above_zero   (length_above_zero),
     .length_small        (length_small),
-    .chunk_digits        (chunk_digits),
+    .open_digits         (open_digits),
     .chunk_low           (chunk_low),
     .chunk_short         (chunk_short),
     .chunk_nonzero       (chunk_nonzero),

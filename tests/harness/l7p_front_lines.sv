@@ -25,7 +25,7 @@ module l7p_front_lines (
   output logic [31:0]       name_colon,
   output logic [31:0]       name_length,
   output logic [31:0]       name_encoding,
-  output logic [31:0][4:0]  name_code,
+  output logic [4:0]        open_name,
   output logic [31:0]       header_error_found,
   output logic [31:0][4:0]  header_error_lane,
   output logic [31:0]       trailer_error_found,
@@ -39,7 +39,7 @@ module l7p_front_lines (
   output logic              length_above_zero,
   output logic [7:0]        length_small,
 
-  output logic [31:0][3:0]  chunk_digits,
+  output logic [3:0]        open_digits,
   output logic [31:0][4:0]  chunk_low,
   output logic [31:0]       chunk_short,
   output logic [31:0]       chunk_nonzero,
@@ -498,7 +498,7 @@ module l7p_front_lines (
     logic [LANES-1:0]       name_colon;
     logic [LANES-1:0]       name_length;
     logic [LANES-1:0]       name_encoding;
-    logic [LANES-1:0][4:0]  name_code;
+    logic [4:0]             open_name;
     logic [LANES-1:0]       header_error_found;
     logic [LANES-1:0][4:0]  header_error_lane;
     logic [LANES-1:0]       trailer_error_found;
@@ -510,7 +510,7 @@ module l7p_front_lines (
     logic                   length_trailing;
     logic                   length_above_zero;
     logic [7:0]             length_small;
-    logic [LANES-1:0][3:0]  chunk_digits;
+    logic [3:0]             open_digits;
     logic [LANES-1:0][4:0]  chunk_low;
     logic [LANES-1:0]       chunk_short;
     logic [LANES-1:0]       chunk_nonzero;
@@ -544,7 +544,11 @@ module l7p_front_lines (
       facts.name_colon[s] = next_stop[s].found && next_stop[s].tag[0] && !stop[s];
       facts.name_length[s] = length_exact[s];
       facts.name_encoding[s] = encoding_exact[s];
-      facts.name_code[s] = length_open[s] ? 5'(bytes - 6'(s)) : encoding_open[s] ? 5'(6'd14 + bytes - 6'(s)) : 5'd0;
+      // only the line open at the word's end carries its name code and digit count on
+      if (in_word[s] && line_start[s] && !next_lf[s].found) begin
+        facts.open_name = length_open[s] ? 5'(bytes - 6'(s)) : encoding_open[s] ? 5'(6'd14 + bytes - 6'(s)) : 5'd0;
+        facts.open_digits = size_digits[s];
+      end
       facts.trailer_error_found[s] = line_error[s];
       facts.trailer_error_lane[s] = line_error_lane[s];
       if (s + 15 <= LANES && length_exact[s]) begin
@@ -555,7 +559,6 @@ module l7p_front_lines (
         facts.header_error_lane[s] = facts.trailer_error_lane[s];
       end
 
-      facts.chunk_digits[s] = size_digits[s];
       facts.chunk_low[s] = size_value[s][4:0];
       facts.chunk_short[s] = size_value[s][31:5] == '0;
       facts.chunk_nonzero[s] = size_value[s] != '0;
@@ -606,7 +609,7 @@ module l7p_front_lines (
   assign name_colon = held.name_colon;
   assign name_length = held.name_length;
   assign name_encoding = held.name_encoding;
-  assign name_code = held.name_code;
+  assign open_name = held.open_name;
   assign header_error_found = held.header_error_found;
   assign header_error_lane = held.header_error_lane;
   assign trailer_error_found = held.trailer_error_found;
@@ -618,7 +621,7 @@ module l7p_front_lines (
   assign length_trailing = held.length_trailing;
   assign length_above_zero = held.length_above_zero;
   assign length_small = held.length_small;
-  assign chunk_digits = held.chunk_digits;
+  assign open_digits = held.open_digits;
   assign chunk_low = held.chunk_low;
   assign chunk_short = held.chunk_short;
   assign chunk_nonzero = held.chunk_nonzero;

@@ -63,7 +63,7 @@ module l7p_front_lines_top (
   logic [31:0]       name_colon;
   logic [31:0]       name_length;
   logic [31:0]       name_encoding;
-  logic [31:0][4:0]  name_code;
+  logic [4:0]        open_name;
   logic [31:0]       header_error_found;
   logic [31:0][4:0]  header_error_lane;
   logic [31:0]       trailer_error_found;
@@ -75,7 +75,7 @@ module l7p_front_lines_top (
   logic              length_trailing;
   logic              length_above_zero;
   logic [7:0]        length_small;
-  logic [31:0][3:0]  chunk_digits;
+  logic [3:0]        open_digits;
   logic [31:0][4:0]  chunk_low;
   logic [31:0]       chunk_short;
   logic [31:0]       chunk_nonzero;
@@ -116,7 +116,7 @@ module l7p_front_lines_top (
     .name_colon          (name_colon),
     .name_length         (name_length),
     .name_encoding       (name_encoding),
-    .name_code           (name_code),
+    .open_name           (open_name),
     .header_error_found  (header_error_found),
     .header_error_lane   (header_error_lane),
     .trailer_error_found (trailer_error_found),
@@ -128,7 +128,7 @@ module l7p_front_lines_top (
     .length_trailing     (length_trailing),
     .length_above_zero   (length_above_zero),
     .length_small        (length_small),
-    .chunk_digits        (chunk_digits),
+    .open_digits         (open_digits),
     .chunk_low           (chunk_low),
     .chunk_short         (chunk_short),
     .chunk_nonzero       (chunk_nonzero),
@@ -151,9 +151,9 @@ module l7p_front_lines_top (
   always_ff @(posedge clk) begin
     parity <= {^after_lf, ^lf_found, ^lf_lane, ^empty_line, ^cr_found,
                ^name_stop_found, ^name_stop_lane, ^name_colon, ^name_length, ^name_encoding,
-               ^name_code, ^header_error_found, ^header_error_lane, ^trailer_error_found,
+               ^open_name, ^header_error_found, ^header_error_lane, ^trailer_error_found,
                ^trailer_error_lane, length_found, ^length_line, ^length_digits, ^length_bcd,
-               length_trailing, length_above_zero, ^length_small, ^chunk_digits, ^chunk_low, ^chunk_short,
+               length_trailing, length_above_zero, ^length_small, ^open_digits, ^chunk_low, ^chunk_short,
                ^chunk_nonzero, ^chunk_group, ^chunk_ext_found, ^chunk_error_found, ^chunk_error_lane, ^start_ok, ^start_http,
                ^start_space_found, ^start_space_lane, ^start_status, ^start_error_found,
                ^start_error_lane};

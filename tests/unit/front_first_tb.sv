@@ -54,7 +54,7 @@ module front_first_tb;
   logic [31:0]       name_colon_at;
   logic [31:0]       name_length;
   logic [31:0]       name_encoding;
-  logic [31:0][4:0]  name_code;
+  logic [4:0]        open_name;
   logic [31:0]       header_error_found;
   logic [31:0][4:0]  header_error_lane;
   logic [31:0]       trailer_error_found;
@@ -66,7 +66,7 @@ module front_first_tb;
   logic              length_trailing;
   logic              length_above_zero;
   logic [7:0]        length_small;
-  logic [31:0][3:0]  chunk_digits;
+  logic [3:0]        open_digits;
   logic [31:0][4:0]  chunk_low;
   logic [31:0]       chunk_short;
   logic [31:0]       chunk_nonzero;
@@ -107,7 +107,7 @@ module front_first_tb;
     .name_colon          (name_colon_at),
     .name_length         (name_length),
     .name_encoding       (name_encoding),
-    .name_code           (name_code),
+    .open_name           (open_name),
     .header_error_found  (header_error_found),
     .header_error_lane   (header_error_lane),
     .trailer_error_found (trailer_error_found),
@@ -119,7 +119,7 @@ module front_first_tb;
     .length_trailing     (length_trailing),
     .length_above_zero   (length_above_zero),
     .length_small        (length_small),
-    .chunk_digits        (chunk_digits),
+    .open_digits         (open_digits),
     .chunk_low           (chunk_low),
     .chunk_short         (chunk_short),
     .chunk_nonzero       (chunk_nonzero),

@@ -25,7 +25,7 @@ module front_lines_tb;
   logic [31:0]       name_colon;
   logic [31:0]       name_length;
   logic [31:0]       name_encoding;
-  logic [31:0][4:0]  name_code;
+  logic [4:0]        open_name;
   logic [31:0]       header_error_found;
   logic [31:0][4:0]  header_error_lane;
   logic [31:0]       trailer_error_found;
@@ -37,7 +37,7 @@ module front_lines_tb;
   logic              length_trailing;
   logic              length_above_zero;
   logic [7:0]        length_small;
-  logic [31:0][3:0]  chunk_digits;
+  logic [3:0]        open_digits;
   logic [31:0][4:0]  chunk_low;
   logic [31:0]       chunk_short;
   logic [31:0]       chunk_nonzero;
@@ -78,7 +78,7 @@ module front_lines_tb;
     .name_colon          (name_colon),
     .name_length         (name_length),
     .name_encoding       (name_encoding),
-    .name_code           (name_code),
+    .open_name           (open_name),
     .header_error_found  (header_error_found),
     .header_error_lane   (header_error_lane),
     .trailer_error_found (trailer_error_found),
@@ -90,7 +90,7 @@ module front_lines_tb;
     .length_trailing     (length_trailing),
     .length_above_zero   (length_above_zero),
     .length_small        (length_small),
-    .chunk_digits        (chunk_digits),
+    .open_digits         (open_digits),
     .chunk_low           (chunk_low),
     .chunk_short         (chunk_short),
     .chunk_nonzero       (chunk_nonzero),
@@ -505,6 +505,8 @@ module front_lines_tb;
     bit          length_expected;
     bit          length_checked;
     bit [10:0][31:0] group_expected;
+    int              open_name_expected;
+    int              open_digits_expected;
     int          length_start;
     header_walk_t length_walk;
 
@@ -531,6 +533,8 @@ module front_lines_tb;
     length_expected = 0;
     length_checked = 1;
     group_expected = '0;
+    open_name_expected = 0;
+    open_digits_expected = 0;
     for (int s = 0; s < 32; s++) begin
       bit lf_seen;
       bit cr_seen;
@@ -572,14 +576,16 @@ module front_lines_tb;
       // chunk-size line from every lane; the extension starts after the digits, and the CR of a
       // line without error is before its LF or, with the line open, on the word's last byte
       chunk = walk_chunk(s, line_start[s]);
-      expect_equal("chunk_digits", s, chunk.digits, chunk_digits[s]);
+      if (line_start[s] && !lf_seen) begin
+        open_digits_expected = chunk.digits;
+      end
       expect_equal("chunk_low", s, chunk.value[4:0], chunk_low[s]);
       expect_equal("chunk_short", s, chunk.value[31:5] == 0, chunk_short[s]);
       expect_equal("chunk_nonzero", s, chunk.value != 0, chunk_nonzero[s]);
       if (line_start[s] && !chunk.error) begin
         group_expected[s / 3] |= chunk.value;
       end
-      expect_lane("chunk_ext", s, chunk.ext, chunk.ext_lane, chunk_ext_found[s], s + chunk_digits[s]);
+      expect_equal("chunk_ext", s, chunk.ext, chunk_ext_found[s]);
       expect_lane("chunk_error", s, chunk.error, chunk.error_lane, chunk_error_found[s], chunk_error_lane[s]);
       if (chunk.cr && !chunk.error) begin
         expect_lane("chunk_cr", s, 1, chunk.cr_lane, cr_found[s], lf_found[s] ? lf_lane[s] - 1 : count - 1);
@@ -593,7 +599,9 @@ module front_lines_tb;
         expect_equal("name_colon", s, header.colon, name_colon[s]);
         expect_equal("name_length", s, header.length_name, name_length[s]);
         expect_equal("name_encoding", s, header.encoding_name, name_encoding[s]);
-        expect_equal("name_code", s, header.code, name_code[s]);
+        if (line_start[s] && !lf_seen) begin
+          open_name_expected = header.code;
+        end
         expect_lane("header_error", s, header.error, header.error_lane, header_error_found[s],
                     header_error_lane[s]);
         expect_lane("trailer_error", s, trailer.error, trailer.error_lane, trailer_error_found[s],
@@ -610,6 +618,8 @@ module front_lines_tb;
       end
     end
 
+    expect_equal("open_name", 0, open_name_expected, open_name);
+    expect_equal("open_digits", 0, open_digits_expected, open_digits);
     for (int g = 0; g < 11; g++) begin
       expect_equal("chunk_group", g, group_expected[g], chunk_group[g]);
     end
