@@ -430,9 +430,25 @@ module l7p_parse
   word_table_t       table_5;
   pieces_t           pieces_5;
 
-  // later passes read the restart outcomes, region table, tails and word from the pass register
+  // stage 6 register, which during a later pass still holds the word from its previous pass
   typedef struct packed {
-    logic [WORD_W-1:0]     word;
+    logic [8:0]   flow;
+    logic         first;
+    logic         final_pass;
+    logic         last;
+    logic [5:0]   bytes;
+    logic [4:0]   pass_first;
+    logic [4:0]   pass_last;
+    logic [31:0]  lanes;
+    logic [255:0] data;
+    logic [3:0]   st_in;
+  } pass_start_t;
+
+  pass_start_t pass_start;
+  pass_start_t pass_6;
+
+  // later passes read the restart outcomes, region table and tails from the pass register
+  typedef struct packed {
     pass_out_t [31:0][1:0] restart;
     region_t [REGIONS-1:0] regions;
     tail_t [4:1]           tails;
@@ -451,7 +467,7 @@ module l7p_parse
   logic [8:0]        flow;
   word_table_t       table_view;
 
-  assign word = later_pass ? later.word : word_5;
+  assign word = later_pass ? {pass_6.flow, pass_6.last, pass_6.bytes, pass_6.data} : word_5;
   assign data = word[255:0];
   assign bytes = word[261:256];
   assign last = word[262];
@@ -460,7 +476,7 @@ module l7p_parse
   always_comb begin
     table_view = table_5;
     if (later_pass) begin
-      table_view.bytes = later.word[261:256];
+      table_view.bytes = pass_6.bytes;
       table_view.regions = later.regions;
       table_view.tails = later.tails;
     end
@@ -590,7 +606,6 @@ module l7p_parse
   // a later pass follows a region end at lane 30 at the latest and never opens the first line's
   // value, so the outcomes after lane 31 and those two region entries are not kept
   always_comb begin
-    later_next.word = word_5;
     later_next.restart = table_5.restart;
     later_next.restart[31] = '0;
     later_next.regions = table_5.regions;
@@ -691,23 +706,6 @@ module l7p_parse
       lanes[i] = 5'(i) >= pass_first && 5'(i) <= pass_last && 6'(i) < bytes;
     end
   end
-
-  // stage 6 register
-  typedef struct packed {
-    logic [8:0]   flow;
-    logic         first;
-    logic         final_pass;
-    logic         last;
-    logic [5:0]   bytes;
-    logic [4:0]   pass_first;
-    logic [4:0]   pass_last;
-    logic [31:0]  lanes;
-    logic [255:0] data;
-    logic [3:0]   st_in;
-  } pass_start_t;
-
-  pass_start_t pass_start;
-  pass_start_t pass_6;
 
   assign pass_start = '{flow: flow, first: !later_pass, final_pass: !more, last: last, bytes: bytes,
                         pass_first: pass_first, pass_last: pass_last, lanes: lanes, data: data,
