@@ -501,11 +501,13 @@ These were found by reasoning and by placing the revised front's units, after th
        The loop's later pass reads the region table, the line tails and the byte count from the
        input register, so it uses the next word's values.
      - serious
-     - The pass register also takes the region table, the tails, the byte count and the word
-       (specification, Stage 5 loops). The parser model under tests/unit holds the input
-       register through the last pass instead, so it does not meet the enable rule of F13; no
-       RTL with the pass register exists yet.
-     - open: no test holds the pass register, because it is not built
+     - The pass register also takes the region table and the tails (specification, Passes after
+       a region end). The parser model under tests/unit now has it (run r26): its input register
+       loads on enables from registers only, and a later pass reads the pass register. It was
+       first built with the byte count and the word in the pass register too, which row I4 then
+       took out.
+     - the parser unit test (``REVISED=units``) and ``make bench-revised`` on the model; the loop
+       harness with the pass register and its select (run r26); no RTL in rtl/ has it yet
    * - I2
      - The revised front's units, synthesized with the rest of the slice, take 28,940 um2 of
        cells with scan flops and 7,959 um2 of macros in the fixed core of 43,801 um2 (84.2%
@@ -521,3 +523,27 @@ These were found by reasoning and by placing the revised front's units, after th
      - minor
      - The specification's lane stage registers them with the pass start.
      - run r20
+   * - I4
+     - The revised front kept each word's table twice, in the 4/5 skid and in the input register
+       (3,771 and 3,706 flops), and with the pass register of row I1 the word itself three times
+       during a later pass (input register, pass register and stage-6 register).
+     - serious
+     - The input register is the skid: the next word waits in it with its looked-up pieces while
+       later passes run, and stage 4 holds. The pass register keeps only the restart outcomes up
+       to lane 30, the Content-Length and chunk-size region entries and the tails, and a later
+       pass takes the word and its byte count from the stage-6 register, which loads only when a
+       pass runs. A fresh review is needed for the waiting word's pieces and entry into the loop
+       (the state cache model's skid is now the input register) and for the stage-6 register as
+       the word's only copy during later passes.
+     - the parser unit test and ``make bench-revised`` on the model (run r26); ``make model`` was
+       not run again
+   * - I5
+     - Measured alone by one synthesis, the revised front takes 18,234 um2 with scan flops against
+       a budget of 7,417 um2 (the cap of 60% less the rest of the slice with the serial front).
+       After the reductions of rows I1 and I4 and three in stage 2 it takes 16,786 um2, still 2.26
+       times the budget.
+     - serious
+     - None yet. Stages 2 to 4 with the input and pass registers take 7,983 um2 and the lane stage
+       6,472 um2, so the table must shrink to about half its width and the lane stage must build
+       on stage 2's line facts rather than find the lines again.
+     - run r26; signoff/pending, row front-area

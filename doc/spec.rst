@@ -433,6 +433,13 @@ can start there (header line, trailer line, chunk-size line): its first error la
 and its value in BCD or binary. The facts of a start line are found at every lane, because a
 message after a body can start at any lane.
 
+Stage 2 keeps only what the later stages read. Two valid chunk-size lines start at least three
+lanes apart, so it joins the sizes of each group of three lanes into one value and keeps, for
+every lane, the low five bits of its size and whether the size is below 32 or zero, which the
+in-word region ends need. Of the name codes and chunk-size digit counts it keeps those of the line
+open at the word's end. The lane classes are formed again from the word registers of stages 2
+and 3 rather than carried.
+
 Lanes from the word's valid byte count up are outside the word and end every walk. Empty lines
 cut the pass into blocks. The first block runs from the anchor to the first empty line. The anchor
 is lane 0 when the control value is MSG or LINE_END and the lane after the first LF otherwise. For
@@ -550,12 +557,19 @@ whose value was in the counter and which ends within the word in which it opens,
 pass each. The throughput rule grants the first. The second is a Content-Length body end, which
 *l7p_slice design review* (row P5) counts with the chunk boundaries.
 
-Stage 5 has two registers for a word's tables. The input register takes the next word's tables
-whenever stage 5 can take a word, on enables from registers. The pass register takes, when a
-word's first pass runs, everything that its later passes read: the restart outcomes, the region
-table, the line tails, the valid byte count and the word itself for the lane stage. Later passes
-select from it while the next word waits in the input register. So no loop output drives the
-enable of a table register.
+Stage 5 has two registers for a word's tables. The input register takes the next word's tables,
+with the pieces that stage 4 looked up for it, whenever it is empty or its word's first pass
+runs. The pass register takes, when a word's first pass runs, what its later passes read from the
+table: the restart outcomes after lanes 0 to 30, the region entries of the word's Content-Length
+value and of the chunk-size lines, and the line tails. A later pass follows a region end at lane
+30 at the latest and starts no first line, so the outcomes after lane 31 and the first line's
+region entry are never read, and the zero entry is a constant. The word itself and its byte
+count are read from the stage-6 register, which still holds them from the word's previous pass.
+While a later pass runs, the next word waits in the input register and stage 4 holds, so the
+input register is the one-entry skid between stages 4 and 5 of the pipeline. The waiting word
+enters the loop registers at the last pass of the word ahead, and the same-flow bypass and the
+look-ahead treat it as a word in the skid. The stall into stage 4 and the enable of every table
+register come from registers, and the loop's ``more`` reaches only the loop's own registers.
 
 Lane stage
 ~~~~~~~~~~
@@ -600,6 +614,18 @@ A word that enters in chunk data with one byte left, then CRLF, ``0``, CRLF and 
 has its region end in the look-ahead and needs one pass, so its latency is 9. No pass after the
 second can be the first to emit, because a pass from CDATA_CR emits at its LF and a pass from MSG
 follows a body whose descriptor the pass before emitted.
+
+Size
+~~~~
+
+The fixed outline's core is 43,801 um2, and the floorplan caps the cells with scan flops and the
+macros at 60% of it, 26,281 um2. The macros take 7,958.7 um2, which leaves 18,322 um2 for cells.
+With the serial front the slice's cells take 15,912 um2 (run r21). The serial front synthesized
+alone by the unit flow of tests/harness (``sh tests/harness/run_front_area.sh`` with
+``SERIAL=1``) takes 5,007 um2, so the rest of the slice takes about 10,905 um2 and the parser front
+may take 7,417 um2 by that measure. The same script measures the revised front and charges its
+flops and logic to the registers that they feed. The revised front of this section takes 16,786
+um2 (run r26), so it does not fit, and the design keeps the serial front.
 
 Flow state
 ----------

@@ -5,7 +5,7 @@ read_views SS
 read_verilog $build/$unit.v
 link_design $unit
 
-# registers by instance name; logic goes to the registers whose inputs it feeds
+# registers by instance name, and logic to the registers whose inputs it feeds
 set groups {
   skid {skid.*}
   words {g_stage*}

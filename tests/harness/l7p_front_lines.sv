@@ -544,7 +544,7 @@ module l7p_front_lines (
       facts.name_colon[s] = next_stop[s].found && next_stop[s].tag[0] && !stop[s];
       facts.name_length[s] = length_exact[s];
       facts.name_encoding[s] = encoding_exact[s];
-      // only the line open at the word's end carries its name code and digit count on
+      // later stages read the name code and digit count of the line open at the word's end only
       if (in_word[s] && line_start[s] && !next_lf[s].found) begin
         facts.open_name = length_open[s] ? 5'(bytes - 6'(s)) : encoding_open[s] ? 5'(6'd14 + bytes - 6'(s)) : 5'd0;
         facts.open_digits = size_digits[s];

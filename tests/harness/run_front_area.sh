@@ -1,6 +1,6 @@
 #!/bin/sh
-# the revised front joined from its units, synthesized alone and charged by register;
-# SERIAL=1 measures the design's serial front the same way
+# the revised front joined from its units, or with SERIAL=1 the design's serial front,
+# synthesized alone and charged by register
 set -e
 cd "$(dirname "$0")/../.."
 build=${HARNESS_BUILD:-build/harness/front}

@@ -424,8 +424,8 @@ module l7p_parse
   assign looked_up.header = lk_state_hdr[P_HDR_LO +: HDR_USED];
   assign looked_up.length = lk_state_len[P_LEN_LO +: LEN_USED];
 
-  // stage 5 input register, loaded on enables from registers; the pieces wait with the word
-  // because it enters the loop only after the last pass of the word ahead
+  // stage 5 input register; its word enters the loop only at the last pass of the word ahead,
+  // so the pieces that stage 4 looked up wait with it
   logic [WORD_W-1:0] word_5;
   word_table_t       table_5;
   pieces_t           pieces_5;
@@ -487,7 +487,6 @@ module l7p_parse
   logic first_pass;
   logic finish;
   logic more;
-  logic load_5;
   logic waiting;
   logic enter;
   logic enter_same;
@@ -498,7 +497,6 @@ module l7p_parse
 
   assign run = !seg_hold && (later_pass || word_valid);
   assign first_pass = run && !later_pass;
-  assign load_5 = leave_four;
   assign waiting = later_pass && word_valid;
   assign enter = later_pass ? run && !more && (word_valid || leave_four) : leave_four && (!word_valid || !more);
   assign entering = waiting ? word_5 : stage_word[4];
@@ -597,7 +595,7 @@ module l7p_parse
     .WIDTH (WORD_W + $bits(word_table_t) + $bits(pieces_t))
   ) word_register (
     .clk     (clk),
-    .enable  (load_5),
+    .enable  (leave_four),
     .scan_en (scan_en),
     .d       ({stage_word[4], table_4, looked_up}),
     .q       ({word_5, table_5, pieces_5})
