@@ -7,7 +7,7 @@ row. The front was measured alone with one synthesis for every figure, the place
 the same information twice were found, and five reductions were built one at a time in the
 parser model under tests (tests/unit/front_units.sv with the units under tests/harness). Each
 passed the front's unit tests and ``make bench-revised`` and was synthesized the same way. The
-front still does not fit: it is more than twice its budget.
+front still does not fit, at more than twice its budget.
 
 Measure and budget
 ~~~~~~~~~~~~~~~~~~
@@ -132,7 +132,7 @@ Each step below was synthesized alone on its commit, with everything before it. 
 parser unit test (``REVISED=units`` tests/unit/run_parse.sh, 3 seeds of 20,191 words) passed, and
 ``make bench-revised`` passed all 11 runs with ``lost_cycles`` 0 and ``latency_cycles`` 10. Steps
 3 and 4 change the line facts unit's ports, so the line facts, first-line and block unit tests
-(3 seeds each) were run as well and passed.
+(3 seeds each) were run as well and passed. ``make unit`` passed in full on 0088c25.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +185,7 @@ Step 1. The input register loads on enables from registers only, whenever it is 
 word's first pass runs, and a first pass loads the pass register with the restart outcomes, the
 region table and the tails. While a later pass runs, the next word waits in the input register
 with the pieces that stage 4 looked up for it, stage 4 holds, and the word enters the loop
-registers at the last pass of the word ahead. The skid and its select are gone (1,415.2 and
+registers at the last pass of the word ahead. The skid and its select are gone (1,415.2 um2 and
 about 730 um2), and the pass register costs 1,026.1 um2. The loop reads the region table, tails
 and byte count through a select by the registered later-pass flag.
 
@@ -193,17 +193,16 @@ Step 2 removes 576 flops, but the total rose by 53.2 um2. The groups that it cha
 174.4 um2 (classes -278.9, stage 3's first-line summary +67.0, blocks +21.5, stage 2 +17.7),
 while the lane stage's facts, whose RTL did not change, grew by 245.6 um2. Synthesis moves
 untouched logic by that much between nearly equal netlists, so differences in the total below
-about 250 um2 are not significant here; flop counts are exact. The class compares now lie at the
+about 250 um2 are not significant here, while flop counts are exact. The class compares now lie at the
 head of stages 2 and 3, whose paths already missed by about 1 ns in the slice (run r22).
 
 Steps 3 and 4 take stage 2's register from 1,979 to 1,313 flops. The selections move into stage 2
 before its register, so stage 2's logic grew by about 110 um2 and the blocks of stage 3 lost about
-140 um2.
-Step 5 takes the word and its byte count out of the pass register (2,543 to 2,270 flops).
+140 um2. Step 5 takes the word and its byte count out of the pass register (2,543 to 2,270 flops).
 
 The stage-5 loops were placed again in their harness with the pass register of step 1 and its
 select (``make harness`` settings: repair aimed 150 ps beyond the clock, SS with 5% OCV and ideal
-clocks, one thread), and before it on 342b3ea::
+clocks, one thread), once on 342b3ea and once on 5dbf1d4. The second run's lines::
 
     harness: 7392 flops replaced by scan flops
     worst slack max 69.64
@@ -235,7 +234,8 @@ as it was in runs r13 and r15.
 Result and cause
 ~~~~~~~~~~~~~~~~
 
-The front now takes 16,786.3 um2 against its budget of 7,417 um2, 9,369 um2 (2.26 times) over.
+The front now takes 16,786.3 um2 against its budget of 7,417 um2, which is 9,369 um2 over, or 2.26
+times the budget.
 With the rest of the slice it would fill about 81% of the fixed core against the cap of 60% (run
 r22: 84.2%). The five steps save 1,447 um2, 13% of the 10,817 um2 needed. The largest parts
 left, from the audit of step 5::
