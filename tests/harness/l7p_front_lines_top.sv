@@ -20,7 +20,8 @@ module l7p_front_lines_top (
     .q       (word_q)
   );
 
-  // lane classes, registered as stage 1 does
+  // the word as stage 2 registers it, with the lane classes formed again from it as the parser
+  // model does
   logic [255:0] data;
   logic [5:0]   bytes;
   logic [31:0]  valid;
@@ -36,20 +37,23 @@ module l7p_front_lines_top (
   always_ff @(posedge clk) begin
     data <= word_q[255:0];
     bytes <= word_q[261:256];
+  end
+
+  always_comb begin
     for (int t = 0; t < 32; t++) begin
       logic [7:0] b;
       logic       in_word;
-      b = word_q[8 * t +: 8];
-      in_word = 6'(t) < word_q[261:256];
-      valid[t] <= in_word;
-      cr[t] <= in_word && b == 8'h0d;
-      lf[t] <= in_word && b == 8'h0a;
-      colon[t] <= in_word && b == 8'h3a;
-      white[t] <= in_word && (b == 8'h20 || b == 8'h09);
-      space[t] <= in_word && b == 8'h20;
-      semicolon[t] <= in_word && b == 8'h3b;
-      digit[t] <= in_word && b >= 8'h30 && b <= 8'h39;
-      hex[t] <= in_word && (b >= 8'h30 && b <= 8'h39 || (b | 8'h20) >= 8'h61 && (b | 8'h20) <= 8'h66);
+      b = data[8 * t +: 8];
+      in_word = 6'(t) < bytes;
+      valid[t] = in_word;
+      cr[t] = in_word && b == 8'h0d;
+      lf[t] = in_word && b == 8'h0a;
+      colon[t] = in_word && b == 8'h3a;
+      white[t] = in_word && (b == 8'h20 || b == 8'h09);
+      space[t] = in_word && b == 8'h20;
+      semicolon[t] = in_word && b == 8'h3b;
+      digit[t] = in_word && b >= 8'h30 && b <= 8'h39;
+      hex[t] = in_word && (b >= 8'h30 && b <= 8'h39 || (b | 8'h20) >= 8'h61 && (b | 8'h20) <= 8'h66);
     end
   end
 
