@@ -231,6 +231,44 @@ clocks, one thread), once on 342b3ea and once on 5dbf1d4. The second run's lines
 The loops keep their slack. Their arrival is still above the specification's budget of 600 ps,
 as it was in runs r13 and r15.
 
+Stage 2 was placed the same way in its own harness on 342b3ea, after steps 3 and 4 (c5e3142),
+and with its lane classes formed from its word register as in step 2 (d6277dd). The last
+run's lines::
+
+    harness: after repair_design
+    worst slack max -295.74
+    harness: after repair_timing
+    worst slack max 106.64
+    Design area 3131 um^2 54% utilization.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Stage 2 harness
+     - 342b3ea
+     - c5e3142
+     - with step 2
+   * - unit with scan flops
+     - 2,816.7 um2
+     - 2,646.1 um2
+     - 2,646.1 um2
+   * - worst slack after design repair
+     - +11.3 ps
+     - +25.9 ps
+     - -295.7 ps
+   * - worst slack after timing repair
+     - +150.2 ps
+     - +150.2 ps
+     - +106.6 ps
+   * - scan flops in the harness
+     - 3,670
+     - 3,013
+     - 2,727
+
+Steps 3 and 4 leave stage 2 at the repair's aim. The class compares of step 2 cost it 44 ps, and
+its worst path now starts at the byte count in the word register (780.1 ps of arrival).
+
 Result and cause
 ~~~~~~~~~~~~~~~~
 
@@ -261,8 +299,8 @@ Not run
 
 Nothing of the front was placed except the loop harness. The design's RTL keeps the serial
 front, so no placement of the whole design, routing or sign-off was run with these units. The
-harnesses of stages 2, 3 and 4 and of the lane stage (``make harness``) were not run after steps
-2 to 5, so their timing with the moved selections and the class compares is unknown. The state
+harnesses of stages 3 and 4 and of the lane stage were not run after steps 2 to 5, so stage 3's
+timing with the class compares and the group values from stage 2 is unknown. The state
 cache's model (``make model``) was not run again, although its skid in front of stage 5 is now
 the input register (design review, row I4). The four-state and netlist checks do not apply to a
 model under tests.
