@@ -133,7 +133,7 @@ parser unit test (``REVISED=units`` tests/unit/run_parse.sh, 3 seeds of 20,191 w
 ``make bench-revised`` passed all 11 runs with ``lost_cycles`` 0 and ``latency_cycles`` 10. Steps
 3 and 4 change the line facts unit's ports, so the line facts, first-line and block unit tests
 (3 seeds each) were run as well and passed. ``make unit`` passed in full on 0088c25, and ``make bench-revised`` again on 19be3e8, whose
-later changes are a comment, a renamed signal and the stage 2 harness.
+later changes are comments, a removed alias and the stage 2 harness.
 
 .. list-table::
    :header-rows: 1
