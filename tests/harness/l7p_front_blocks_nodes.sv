@@ -16,7 +16,7 @@ module l7p_front_blocks_nodes
   input  logic [31:0]       name_stop_found,
   input  logic [31:0]       name_length,
   input  logic [31:0]       name_encoding,
-  input  logic [31:0][4:0]  name_code,
+  input  logic [4:0]        open_name,
   input  logic [31:0]       header_error_found,
   input  logic [31:0]       trailer_error_found,
   input  logic              length_found,
@@ -26,8 +26,11 @@ module l7p_front_blocks_nodes
   input  logic              length_trailing,
   input  logic              length_above_zero,
   input  logic [7:0]        length_small,
-  input  logic [31:0][3:0]  chunk_digits,
-  input  logic [31:0][31:0] chunk_value,
+  input  logic [3:0]        open_digits,
+  input  logic [31:0][4:0]  chunk_low,
+  input  logic [31:0]       chunk_short,
+  input  logic [31:0]       chunk_nonzero,
+  input  logic [CHUNK_GROUPS-1:0][31:0] chunk_group,
   input  logic [31:0]       chunk_ext_found,
   input  logic [31:0]       chunk_error_found,
   input  logic [31:0][2:0]  start_http,
@@ -146,15 +149,13 @@ module l7p_front_blocks_nodes
     last_cr = |(last_lane & cr_found);
     last_stop = 1'b0;
     last_length = 1'b0;
-    last_name = '0;
-    last_digits = '0;
+    last_name = open_name;
+    last_digits = open_digits;
     last_extension = 1'b0;
     last_alone = 1'b0;
     for (int t = 0; t < LANES; t++) begin
       last_stop = last_stop | (last_start[t] & name_stop_found[t]);
       last_length = last_length | (last_start[t] & length_at[t]);
-      last_name = last_name | ({5{last_start[t]}} & name_code[t]);
-      last_digits = last_digits | ({4{last_start[t]}} & chunk_digits[t]);
       last_extension = last_extension | (last_start[t] & chunk_ext_found[t]);
       last_alone = last_alone | (last_start[t] & last_lane[t]);
     end
@@ -212,22 +213,19 @@ module l7p_front_blocks_nodes
     return {low[5] ? upper ^ zero_below : upper, low[4:0]};
   endfunction
 
-  // chunk-size lines by groups of three lanes
+  // chunk-size lines by groups of three lanes, whose values stage 2 has already joined
   logic [CHUNK_GROUPS-1:0][31:0] chunk_left;
 
   always_comb begin
     for (int g = 0; g < CHUNK_GROUPS; g++) begin
-      logic [31:0] value;
-      logic [4:0]  room;
-      value = '0;
+      logic [4:0] room;
       room = '0;
       for (int t = 3 * g; t < 3 * g + 3 && t < LANES; t++) begin
         logic pick;
         pick = line_start[t] && !chunk_error_found[t];
-        value = value | ({32{pick}} & chunk_value[t]);
         room = room | ({5{pick & lf_found[t]}} & 5'(bytes - 6'd1 - 6'(lf_lane[t])));
       end
-      chunk_left[g] = less(value, room);
+      chunk_left[g] = less(chunk_group[g], room);
     end
   end
 
@@ -258,8 +256,8 @@ module l7p_front_blocks_nodes
       node[x].chunked = header_rest.chunked;
       node[x].start_pending = !lf_line_after[x];
       node[x].extension = chunk_ext_found[x];
-      node[x].ends = chunk_value[x][31:5] == '0 && {1'b0, chunk_value[x][4:0]} <= room;
-      node[x].end_lane = lf + chunk_value[x][4:0];
+      node[x].ends = chunk_short[x] && {1'b0, chunk_low[x]} <= room;
+      node[x].end_lane = lf + chunk_low[x];
       node[x].chunk_pending = !lf_line_after[x];
       node[x].blank = blank[x];
 
@@ -289,7 +287,7 @@ module l7p_front_blocks_nodes
         node[x].chunk = S_ERROR;
       end else if (!lf_found[x]) begin
         node[x].chunk = S_OPEN;
-      end else if (chunk_value[x] != '0) begin
+      end else if (chunk_nonzero[x]) begin
         node[x].chunk = room == 6'd0 ? S_DATA_END : S_DATA_STOP;
       end else if (trailer_rest.found && !trailer_rest.blank) begin
         node[x].chunk = S_ERROR;

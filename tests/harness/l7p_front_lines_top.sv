@@ -20,7 +20,8 @@ module l7p_front_lines_top (
     .q       (word_q)
   );
 
-  // lane classes, registered as stage 1 does
+  // the word as stage 2 registers it, with the lane classes formed again from it as the parser
+  // model does
   logic [255:0] data;
   logic [5:0]   bytes;
   logic [31:0]  valid;
@@ -36,20 +37,23 @@ module l7p_front_lines_top (
   always_ff @(posedge clk) begin
     data <= word_q[255:0];
     bytes <= word_q[261:256];
+  end
+
+  always_comb begin
     for (int t = 0; t < 32; t++) begin
       logic [7:0] b;
       logic       in_word;
-      b = word_q[8 * t +: 8];
-      in_word = 6'(t) < word_q[261:256];
-      valid[t] <= in_word;
-      cr[t] <= in_word && b == 8'h0d;
-      lf[t] <= in_word && b == 8'h0a;
-      colon[t] <= in_word && b == 8'h3a;
-      white[t] <= in_word && (b == 8'h20 || b == 8'h09);
-      space[t] <= in_word && b == 8'h20;
-      semicolon[t] <= in_word && b == 8'h3b;
-      digit[t] <= in_word && b >= 8'h30 && b <= 8'h39;
-      hex[t] <= in_word && (b >= 8'h30 && b <= 8'h39 || (b | 8'h20) >= 8'h61 && (b | 8'h20) <= 8'h66);
+      b = data[8 * t +: 8];
+      in_word = 6'(t) < bytes;
+      valid[t] = in_word;
+      cr[t] = in_word && b == 8'h0d;
+      lf[t] = in_word && b == 8'h0a;
+      colon[t] = in_word && b == 8'h3a;
+      white[t] = in_word && (b == 8'h20 || b == 8'h09);
+      space[t] = in_word && b == 8'h20;
+      semicolon[t] = in_word && b == 8'h3b;
+      digit[t] = in_word && b >= 8'h30 && b <= 8'h39;
+      hex[t] = in_word && (b >= 8'h30 && b <= 8'h39 || (b | 8'h20) >= 8'h61 && (b | 8'h20) <= 8'h66);
     end
   end
 
@@ -63,7 +67,7 @@ module l7p_front_lines_top (
   logic [31:0]       name_colon;
   logic [31:0]       name_length;
   logic [31:0]       name_encoding;
-  logic [31:0][4:0]  name_code;
+  logic [4:0]        open_name;
   logic [31:0]       header_error_found;
   logic [31:0][4:0]  header_error_lane;
   logic [31:0]       trailer_error_found;
@@ -75,8 +79,11 @@ module l7p_front_lines_top (
   logic              length_trailing;
   logic              length_above_zero;
   logic [7:0]        length_small;
-  logic [31:0][3:0]  chunk_digits;
-  logic [31:0][31:0] chunk_value;
+  logic [3:0]        open_digits;
+  logic [31:0][4:0]  chunk_low;
+  logic [31:0]       chunk_short;
+  logic [31:0]       chunk_nonzero;
+  logic [10:0][31:0] chunk_group;
   logic [31:0]       chunk_ext_found;
   logic [31:0]       chunk_error_found;
   logic [31:0][4:0]  chunk_error_lane;
@@ -113,7 +120,7 @@ module l7p_front_lines_top (
     .name_colon          (name_colon),
     .name_length         (name_length),
     .name_encoding       (name_encoding),
-    .name_code           (name_code),
+    .open_name           (open_name),
     .header_error_found  (header_error_found),
     .header_error_lane   (header_error_lane),
     .trailer_error_found (trailer_error_found),
@@ -125,8 +132,11 @@ module l7p_front_lines_top (
     .length_trailing     (length_trailing),
     .length_above_zero   (length_above_zero),
     .length_small        (length_small),
-    .chunk_digits        (chunk_digits),
-    .chunk_value         (chunk_value),
+    .open_digits         (open_digits),
+    .chunk_low           (chunk_low),
+    .chunk_short         (chunk_short),
+    .chunk_nonzero       (chunk_nonzero),
+    .chunk_group         (chunk_group),
     .chunk_ext_found     (chunk_ext_found),
     .chunk_error_found   (chunk_error_found),
     .chunk_error_lane    (chunk_error_lane),
@@ -140,15 +150,15 @@ module l7p_front_lines_top (
   );
 
   // every result reaches the output through a parity register per field, so that none is removed
-  logic [33:0] parity;
+  logic [36:0] parity;
 
   always_ff @(posedge clk) begin
     parity <= {^after_lf, ^lf_found, ^lf_lane, ^empty_line, ^cr_found,
                ^name_stop_found, ^name_stop_lane, ^name_colon, ^name_length, ^name_encoding,
-               ^name_code, ^header_error_found, ^header_error_lane, ^trailer_error_found,
+               ^open_name, ^header_error_found, ^header_error_lane, ^trailer_error_found,
                ^trailer_error_lane, length_found, ^length_line, ^length_digits, ^length_bcd,
-               length_trailing, length_above_zero, ^length_small, ^chunk_digits, ^chunk_value,
-               ^chunk_ext_found, ^chunk_error_found, ^chunk_error_lane, ^start_ok, ^start_http,
+               length_trailing, length_above_zero, ^length_small, ^open_digits, ^chunk_low, ^chunk_short,
+               ^chunk_nonzero, ^chunk_group, ^chunk_ext_found, ^chunk_error_found, ^chunk_error_lane, ^start_ok, ^start_http,
                ^start_space_found, ^start_space_lane, ^start_status, ^start_error_found,
                ^start_error_lane};
     serial_out <= ^parity;

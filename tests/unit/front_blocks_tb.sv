@@ -29,7 +29,7 @@ module front_blocks_tb;
   logic [31:0]       name_colon;
   logic [31:0]       name_length;
   logic [31:0]       name_encoding;
-  logic [31:0][4:0]  name_code;
+  logic [4:0]        open_name;
   logic [31:0]       header_error_found;
   logic [31:0][4:0]  header_error_lane;
   logic [31:0]       trailer_error_found;
@@ -41,8 +41,11 @@ module front_blocks_tb;
   logic              length_trailing;
   logic              length_above_zero;
   logic [7:0]        length_small;
-  logic [31:0][3:0]  chunk_digits;
-  logic [31:0][31:0] chunk_value;
+  logic [3:0]        open_digits;
+  logic [31:0][4:0]  chunk_low;
+  logic [31:0]       chunk_short;
+  logic [31:0]       chunk_nonzero;
+  logic [10:0][31:0] chunk_group;
   logic [31:0]       chunk_ext_found;
   logic [31:0]       chunk_error_found;
   logic [31:0][4:0]  chunk_error_lane;
@@ -93,7 +96,7 @@ module front_blocks_tb;
     .name_colon          (name_colon),
     .name_length         (name_length),
     .name_encoding       (name_encoding),
-    .name_code           (name_code),
+    .open_name           (open_name),
     .header_error_found  (header_error_found),
     .header_error_lane   (header_error_lane),
     .trailer_error_found (trailer_error_found),
@@ -105,8 +108,11 @@ module front_blocks_tb;
     .length_trailing     (length_trailing),
     .length_above_zero   (length_above_zero),
     .length_small        (length_small),
-    .chunk_digits        (chunk_digits),
-    .chunk_value         (chunk_value),
+    .open_digits         (open_digits),
+    .chunk_low           (chunk_low),
+    .chunk_short         (chunk_short),
+    .chunk_nonzero       (chunk_nonzero),
+    .chunk_group         (chunk_group),
     .chunk_ext_found     (chunk_ext_found),
     .chunk_error_found   (chunk_error_found),
     .chunk_error_lane    (chunk_error_lane),
@@ -142,7 +148,7 @@ module front_blocks_tb;
     .name_stop_found     (name_stop_found),
     .name_length         (name_length),
     .name_encoding       (name_encoding),
-    .name_code           (name_code),
+    .open_name           (open_name),
     .header_error_found  (header_error_found),
     .trailer_error_found (trailer_error_found),
     .length_found        (length_found),
@@ -152,8 +158,11 @@ module front_blocks_tb;
     .length_trailing     (length_trailing),
     .length_above_zero   (length_above_zero),
     .length_small        (length_small),
-    .chunk_digits        (chunk_digits),
-    .chunk_value         (chunk_value),
+    .open_digits         (open_digits),
+    .chunk_low           (chunk_low),
+    .chunk_short         (chunk_short),
+    .chunk_nonzero       (chunk_nonzero),
+    .chunk_group         (chunk_group),
     .chunk_ext_found     (chunk_ext_found),
     .chunk_error_found   (chunk_error_found),
     .start_http          (start_http),

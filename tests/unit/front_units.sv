@@ -95,11 +95,13 @@ module l7p_parse
   );
 
   // stalls, all from registers
-  logic keep_full;
+  logic word_valid;
+  logic later_pass;
   logic advance_down;
   logic advance_up;
 
-  assign advance_down = !keep_full && !seg_hold;
+  // stage 4 waits while stage 5 runs a later pass with the next word already in its input register
+  assign advance_down = !seg_hold && !(word_valid && later_pass);
   assign advance_up = advance_down && !s1_hold;
   assign pop = advance_up && skid_valid;
 
@@ -146,11 +148,9 @@ module l7p_parse
     );
   end
 
-  logic load_2;
   logic load_3;
   logic load_4;
 
-  assign load_2 = advance_up && stage_valid[1];
   assign load_3 = advance_down && stage_valid[2];
   assign load_4 = advance_down && stage_valid[3];
 
@@ -166,7 +166,7 @@ module l7p_parse
   assign df_wr_last = stage_word[1][262];
   assign df_wr_flow = stage_word[1][271:263];
 
-  // lane classes, formed in stage 1 and carried into stage 3
+  // lane classes, formed again from the word in stages 2 and 3 rather than carried in registers
   typedef struct packed {
     logic [31:0] valid;
     logic [31:0] cr;
@@ -202,25 +202,8 @@ module l7p_parse
   classes_t classes_2;
   classes_t classes_3;
 
-  l7p_gated_register #(
-    .WIDTH ($bits(classes_t))
-  ) classes_2_register (
-    .clk     (clk),
-    .enable  (load_2),
-    .scan_en (scan_en),
-    .d       (classify(stage_word[1][255:0], stage_word[1][261:256])),
-    .q       (classes_2)
-  );
-
-  l7p_gated_register #(
-    .WIDTH ($bits(classes_t))
-  ) classes_3_register (
-    .clk     (clk),
-    .enable  (load_3),
-    .scan_en (scan_en),
-    .d       (classes_2),
-    .q       (classes_3)
-  );
+  assign classes_2 = classify(stage_word[2][255:0], stage_word[2][261:256]);
+  assign classes_3 = classify(stage_word[3][255:0], stage_word[3][261:256]);
 
   // stage 2, line facts at every lane
   logic [31:0]       after_lf;
@@ -233,7 +216,7 @@ module l7p_parse
   logic [31:0]       name_colon_at;
   logic [31:0]       name_length;
   logic [31:0]       name_encoding;
-  logic [31:0][4:0]  name_code;
+  logic [4:0]        open_name;
   logic [31:0]       header_error_found;
   logic [31:0][4:0]  header_error_lane;
   logic [31:0]       trailer_error_found;
@@ -245,8 +228,11 @@ module l7p_parse
   logic              length_trailing;
   logic              length_above_zero;
   logic [7:0]        length_small;
-  logic [31:0][3:0]  chunk_digits;
-  logic [31:0][31:0] chunk_value;
+  logic [3:0]        open_digits;
+  logic [31:0][4:0]  chunk_low;
+  logic [31:0]       chunk_short;
+  logic [31:0]       chunk_nonzero;
+  logic [10:0][31:0] chunk_group;
   logic [31:0]       chunk_ext_found;
   logic [31:0]       chunk_error_found;
   logic [31:0][4:0]  chunk_error_lane;
@@ -283,7 +269,7 @@ module l7p_parse
     .name_colon          (name_colon_at),
     .name_length         (name_length),
     .name_encoding       (name_encoding),
-    .name_code           (name_code),
+    .open_name           (open_name),
     .header_error_found  (header_error_found),
     .header_error_lane   (header_error_lane),
     .trailer_error_found (trailer_error_found),
@@ -295,8 +281,11 @@ module l7p_parse
     .length_trailing     (length_trailing),
     .length_above_zero   (length_above_zero),
     .length_small        (length_small),
-    .chunk_digits        (chunk_digits),
-    .chunk_value         (chunk_value),
+    .open_digits         (open_digits),
+    .chunk_low           (chunk_low),
+    .chunk_short         (chunk_short),
+    .chunk_nonzero       (chunk_nonzero),
+    .chunk_group         (chunk_group),
     .chunk_ext_found     (chunk_ext_found),
     .chunk_error_found   (chunk_error_found),
     .chunk_error_lane    (chunk_error_lane),
@@ -380,7 +369,7 @@ module l7p_parse
     .name_stop_found     (name_stop_found),
     .name_length         (name_length),
     .name_encoding       (name_encoding),
-    .name_code           (name_code),
+    .open_name           (open_name),
     .header_error_found  (header_error_found),
     .trailer_error_found (trailer_error_found),
     .length_found        (length_found),
@@ -390,8 +379,11 @@ module l7p_parse
     .length_trailing     (length_trailing),
     .length_above_zero   (length_above_zero),
     .length_small        (length_small),
-    .chunk_digits        (chunk_digits),
-    .chunk_value         (chunk_value),
+    .open_digits         (open_digits),
+    .chunk_low           (chunk_low),
+    .chunk_short         (chunk_short),
+    .chunk_nonzero       (chunk_nonzero),
+    .chunk_group         (chunk_group),
     .chunk_ext_found     (chunk_ext_found),
     .chunk_error_found   (chunk_error_found),
     .start_http          (start_http),
@@ -432,52 +424,85 @@ module l7p_parse
   assign looked_up.header = lk_state_hdr[P_HDR_LO +: HDR_USED];
   assign looked_up.length = lk_state_len[P_LEN_LO +: LEN_USED];
 
-  // stage 5 word and table, with a one-entry skid in front for the holds it decides
-  logic              word_valid;
-  logic [WORD_W-1:0] word;
+  // stage 5 input register; its word enters the loop only at the last pass of the word ahead,
+  // so the pieces that stage 4 looked up wait with it
+  logic [WORD_W-1:0] word_5;
   word_table_t       table_5;
-  logic [WORD_W-1:0] keep_word;
-  word_table_t       keep_table;
-  pieces_t           keep_pieces;
+  pieces_t           pieces_5;
+
+  // stage 6 register, which during a later pass still holds the word from its previous pass
+  typedef struct packed {
+    logic [8:0]   flow;
+    logic         first;
+    logic         final_pass;
+    logic         last;
+    logic [5:0]   bytes;
+    logic [4:0]   pass_first;
+    logic [4:0]   pass_last;
+    logic [31:0]  lanes;
+    logic [255:0] data;
+    logic [3:0]   st_in;
+  } pass_start_t;
+
+  pass_start_t pass_start;
+  pass_start_t pass_6;
+
+  // later passes read the restart outcomes, region table and tails from the pass register
+  typedef struct packed {
+    pass_out_t [31:0][1:0] restart;
+    region_t [REGIONS-1:0] regions;
+    tail_t [4:1]           tails;
+  } later_t;
+
+  later_t later;
+  later_t later_next;
 
   logic [8:0] end_flow;
   logic       end_valid;
 
-  logic [255:0] data;
-  logic [5:0]   bytes;
-  logic         last;
-  logic [8:0]   flow;
+  logic [WORD_W-1:0] word;
+  logic [255:0]      data;
+  logic [5:0]        bytes;
+  logic              last;
+  logic [8:0]        flow;
+  word_table_t       table_view;
 
+  assign word = later_pass ? {pass_6.flow, pass_6.last, pass_6.bytes, pass_6.data} : word_5;
   assign data = word[255:0];
   assign bytes = word[261:256];
   assign last = word[262];
   assign flow = word[271:263];
 
-  // stage 5 control, one pass whenever the output is free
+  always_comb begin
+    table_view = table_5;
+    if (later_pass) begin
+      table_view.bytes = pass_6.bytes;
+      table_view.regions = later.regions;
+      table_view.tails = later.tails;
+    end
+  end
+
+  // stage 5 control: a later pass from the pass register, or the first pass of the input word
   logic run;
+  logic first_pass;
   logic finish;
   logic more;
-  logic take;
-  logic from_keep;
-  logic from_four;
-  logic to_keep;
-  logic prior_valid;
-  logic [8:0] prior_flow;
+  logic waiting;
   logic enter;
   logic enter_same;
+  logic prior_valid;
+  logic [8:0] prior_flow;
   logic [WORD_W-1:0] entering;
   pieces_t entering_pieces;
 
-  assign run = word_valid && !seg_hold;
-  assign take = !seg_hold && (!word_valid || !more);
-  assign from_keep = take && keep_full;
-  assign from_four = take && !keep_full && leave_four;
-  assign to_keep = leave_four && !take;
-  assign prior_valid = word_valid || end_valid;
-  assign prior_flow = word_valid ? flow : end_flow;
-  assign enter = from_keep || from_four;
-  assign entering = from_keep ? keep_word : stage_word[4];
-  assign entering_pieces = from_keep ? keep_pieces : looked_up;
+  assign run = !seg_hold && (later_pass || word_valid);
+  assign first_pass = run && !later_pass;
+  assign waiting = later_pass && word_valid;
+  assign enter = later_pass ? run && !more && (word_valid || leave_four) : leave_four && (!word_valid || !more);
+  assign entering = waiting ? word_5 : stage_word[4];
+  assign entering_pieces = waiting ? pieces_5 : looked_up;
+  assign prior_valid = later_pass || word_valid || end_valid;
+  assign prior_flow = later_pass || word_valid ? flow : end_flow;
   assign enter_same = prior_valid && entering[271:263] == prior_flow;
 
   // a counter below 128 gives the small value of an open count
@@ -510,7 +535,6 @@ module l7p_parse
     end
   end
 
-  logic        later_pass;
   logic        pass_chunk;
   logic [4:0]  pass_first;
   logic [4:0]  pass_last;
@@ -530,8 +554,8 @@ module l7p_parse
     .last         (last),
     .enter        (enter),
     .enter_same   (enter_same),
-    .word         (table_5),
-    .pass_restart (table_5.restart),
+    .word         (table_view),
+    .pass_restart (later.restart),
     .next_bytes   (entering[261:256]),
     .lk_ctrl      (lk_ctrl),
     .lk_data      (lk_data),
@@ -556,16 +580,10 @@ module l7p_parse
   always_ff @(posedge clk) begin
     if (rst) begin
       word_valid <= 1'b0;
-      keep_full <= 1'b0;
       end_valid <= 1'b0;
     end else begin
-      if (take) begin
-        word_valid <= keep_full || leave_four;
-      end
-      if (from_keep) begin
-        keep_full <= 1'b0;
-      end else if (to_keep) begin
-        keep_full <= 1'b1;
+      if (advance_down) begin
+        word_valid <= stage_valid[4];
       end
       if (finish) begin
         end_valid <= 1'b1;
@@ -573,25 +591,35 @@ module l7p_parse
     end
   end
 
-  // skid, stage 5 word and table
   l7p_gated_register #(
     .WIDTH (WORD_W + $bits(word_table_t) + $bits(pieces_t))
-  ) keep_register (
-    .clk     (clk),
-    .enable  (to_keep),
-    .scan_en (scan_en),
-    .d       ({stage_word[4], table_4, looked_up}),
-    .q       ({keep_word, keep_table, keep_pieces})
-  );
-
-  l7p_gated_register #(
-    .WIDTH (WORD_W + $bits(word_table_t))
   ) word_register (
     .clk     (clk),
-    .enable  (enter),
+    .enable  (leave_four),
     .scan_en (scan_en),
-    .d       (from_keep ? {keep_word, keep_table} : {stage_word[4], table_4}),
-    .q       ({word, table_5})
+    .d       ({stage_word[4], table_4, looked_up}),
+    .q       ({word_5, table_5, pieces_5})
+  );
+
+  // a later pass follows a region end at lane 30 at the latest and never opens the first line's
+  // value, so the outcomes after lane 31 and those two region entries are not kept
+  always_comb begin
+    later_next.restart = table_5.restart;
+    later_next.restart[31] = '0;
+    later_next.regions = table_5.regions;
+    later_next.regions[RG_ZERO] = '0;
+    later_next.regions[RG_COLON] = '0;
+    later_next.tails = table_5.tails;
+  end
+
+  l7p_gated_register #(
+    .WIDTH ($bits(later_t))
+  ) later_register (
+    .clk     (clk),
+    .enable  (first_pass),
+    .scan_en (scan_en),
+    .d       (later_next),
+    .q       (later)
   );
 
   always_ff @(posedge clk) begin
@@ -677,23 +705,6 @@ module l7p_parse
     end
   end
 
-  // stage 6 register
-  typedef struct packed {
-    logic [8:0]   flow;
-    logic         first;
-    logic         final_pass;
-    logic         last;
-    logic [5:0]   bytes;
-    logic [4:0]   pass_first;
-    logic [4:0]   pass_last;
-    logic [31:0]  lanes;
-    logic [255:0] data;
-    logic [3:0]   st_in;
-  } pass_start_t;
-
-  pass_start_t pass_start;
-  pass_start_t pass_6;
-
   assign pass_start = '{flow: flow, first: !later_pass, final_pass: !more, last: last, bytes: bytes,
                         pass_first: pass_first, pass_last: pass_last, lanes: lanes, data: data,
                         st_in: start_state(later_pass, pass_chunk, start_ctrl)};
@@ -702,13 +713,13 @@ module l7p_parse
     if (rst) begin
       seg_valid <= 1'b0;
     end else if (!seg_hold) begin
-      seg_valid <= word_valid;
+      seg_valid <= later_pass || word_valid;
     end
   end
 
   l7p_gated_register #(
     .WIDTH ($bits(pass_start_t) + $bits(l7p_front_lanes_pkg::facts_t) + $bits(l7p_front_lanes_pkg::piece_t))
-  ) pass_register (
+  ) lane_register (
     .clk     (clk),
     .enable  (run),
     .scan_en (scan_en),
