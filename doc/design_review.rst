@@ -547,3 +547,93 @@ These were found by reasoning and by placing the revised front's units, after th
        6,472 um2, so the table must shrink to about half its width and the lane stage must build
        on stage 2's line facts rather than find the lines again.
      - run r26; signoff/pending, row front-area
+
+Review of the input register as the skid
+----------------------------------------
+
+Rows I1 and I4 changed the front's plan, so the change was reviewed by a reviewer who had no
+part in it and was given the requirements, the plan, the specification's sections Pipeline,
+Parser front and Flow state, and rows I1 to I5. The reviewer worked the cases through the
+written plan cycle by cycle and read neither the parser model nor its tests, so none of these
+rows is yet known to fail or pass on the model. None of the fixes is built. The design itself
+keeps the serial front, which none of these rows touches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I6
+     - A (flow 6) needs a second pass and B (flow 9) loads into the input register at edge 6. In
+       cycle 6 the later pass of A has only B's flow ID, cache entry and ``tlast`` beside it, so
+       A's final header and length pieces go into flow 9's entry, A's later descriptors leave
+       with ``tuser`` 9, and a later word of flow 6 starts from the state before A.
+     - serious
+     - Stage 5 keeps its own flow ID and entry, loaded when a word enters the loop, for the bypass
+       compare and the entry write, and the stage-6 register gets a word part (byte count, flow
+       ID, entry, ``tlast``) that loads at a first pass.
+     - not written: a directed case with that stream against the reference model, and a word
+       tag compared between the input, pass and stage-6 registers at every pass
+   * - I7
+     - The same stream with B laid out differently. A later pass's start for the lane stage is
+       formed from the table facts (nodes, blocks) in the input register, which hold B's, so
+       A's lanes after its region end are coded from B's line ends and its descriptors are
+       misplaced while the loop state stays right.
+     - serious
+     - The stage-6 word part also holds the table facts that the lane stage's facts read, or
+       those facts are formed from the stage-6 register's bytes. Row I5's figures must count
+       those flops.
+     - not written: the stream with B of another flow, of the same flow and a gap instead of B,
+       compared descriptor by descriptor
+   * - I8
+     - Flow 4 enters in CDATA_LF with LF, ``1B`` CRLF and 27 data bytes in lanes 5 to 31. The
+       pass stops at lane 31 and a later pass selects the outcome after lane 31, which the pass
+       register does not keep, so a one-hot select gives the idle state and the next word is
+       parsed as a new message. A body that opens and ends at lane 31 of one word fails the same
+       way.
+     - serious
+     - The outcomes after lane 31 are constants (CDATA_CR or MSG, no stop, no tail, no events),
+       or a region that ends at the last valid lane ends the pass with no further pass.
+     - not written: a chunk that opens and ends in one word with its end at every lane up to 31,
+       in full and short words, and the counter-valued body ending at lane 31
+   * - I9
+     - A needs a second pass, no word follows at edge 1, B (flow 6) at edge 2. At edge 7 the
+       empty input register loads B while stage 4 holds it, and at edge 8 loads B again, so B is
+       parsed twice and its cache entry count is taken down twice.
+     - serious
+     - One rule from registers: stage 4 holds only for a downstream hold, or while a later pass
+       runs with a word already in the input register, and the input register loads exactly
+       when stage 4 advances.
+     - not written: that stream and an almost-full descriptor FIFO on a bubble, with the entry
+       count assertion; the state cache model with its skid rebuilt as the input register
+   * - I10
+     - The pieces are written at the word's last pass, but whether a pass is the last is the
+       loop's ``more``, which may reach only the loop's own registers. Deferring the write a
+       cycle writes the next flow's state or lands after the next same-flow word's lookup.
+     - minor
+     - Write the pieces at every pass, so that the last write is the final state.
+     - not written: a state cache model copy that writes at every pass and asserts that no word
+       starts from an intermediate write
+   * - I11
+     - The look-ahead rule and the state cache's entry count still name the 4/5 skid. Read
+       literally, the look-ahead of a word's first pass takes its own bytes as the next word's
+       (40 body bytes left, a 32-byte word, then a 4-byte word with ``tlast``: the end is flagged
+       at lane 7 of the short word, beyond its bytes).
+     - minor
+     - Both rules restated with the waiting word in the input register. The reviewer's count
+       with that rule is still at most seven other flows, so 11 entries hold.
+     - not written: that body case; ``make model``
+   * - I12
+     - Stage 6 runs a cycle after the pass, when the loop registers may hold the next flow's
+       state, but needs the word's final first-line data and pending-line type (flow 3 carries
+       ``HTT``, its word is ``P/1.1 200 OK`` with ``tlast`` and no CR, and flow 4 follows at
+       once). The registered pass start lists only the carried fields at its start. This row is
+       older than rows I1 and I4.
+     - minor
+     - Register the first-line loop's next value, the pending-line type and the selected
+       first-line results with the pass start.
+     - not written: that stream, with variants of the same flow and a gap
