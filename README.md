@@ -35,8 +35,17 @@ slice its cells fill 84.2% of the fixed core against the cap of 60%, so global p
 it, and placed at a larger trial outline every one of its stages still misses by 0.8 to 1.7 ns
 before timing repair (-1,666.3 ps in func). The design therefore keeps the serial front, the
 revised front stays a parser model under tests (`make bench-revised`), and signoff/pending lists
-the area as front-area. A much smaller form of the front is the next work: the cells must shrink
-by about 10,600 um2.
+the area as front-area. A second attempt (run r26) measured the front alone by one synthesis at
+18,233.7 um2 against a budget of 7,417 um2 for it (the cap less the rest of the slice), and took
+it to 16,786.3 um2 with the specification's pass register in place of the 4/5 skid, smaller
+stage-2 results, less open-line data and later passes read from the stage-6 register, with the
+parser unit test and `make bench-revised` still passing. That is still 2.26 times the budget. The
+cause is the front's form, which computes the pass for every control value and every restart
+lane ahead and finds the word's lines again in the lane stage, so a third attempt needs a table
+about half as wide and a lane stage built on stage 2's line facts. A fresh review of the input
+register as the skid found seven faults in the written plan (design review, rows I6 to I12).
+None of them touches the design's serial front, and their fixes are not built nor their tests
+written.
 
 Run r21 brought the pipeline after stage 5 to the specification's table (a lane register at
 stage 6, the extractor at stages 7 and 8 writing the descriptor FIFO directly, the state cache at
