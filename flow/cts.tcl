@@ -149,8 +149,8 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -sink_clustering_size 20 \
     -sink_clustering_max_diameter 40 \
-    -macro_clustering_size 12 \
-    -macro_clustering_max_diameter 40 \
+    -macro_clustering_size 8 \
+    -macro_clustering_max_diameter 20 \
     -dont_use_dummy_load \
     -apply_ndr none \
     -repair_clock_nets
@@ -276,6 +276,7 @@ foreach iterm $macro_clocks {
 }
 set macro_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set index 0
+set macro_leaves {}
 dict for {macro pins} $macro_pins {
     set box [[lindex $pins 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -298,10 +299,193 @@ dict for {macro pins} $macro_pins {
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    lappend macro_leaves $buffer
     puts [format "cts: %s on its own leaf from %s, %.1f um away" [$macro getName] \
         [$parent getName] [expr {$distance / double($dbu)}]]
     incr index
 }
+
+# gates, ungated leaves and macro leaves are dealt again to the nearest cluster
+# buffer with room, and each cluster buffer moves to the middle of its loads. The
+# builder's clusters reached 40 um across, and on global routes a gate 25 to 31 um
+# from its cluster buffer came about 25 ps late with up to 110 ps of slew (run
+# r17). Only leaf loads move: a buffer that feeds gates and also drives another
+# buffer of the tree is a branch point and keeps its place, since moving its
+# cluster buffers put them a level deeper
+set leaf_loads {}
+set clusters {}
+foreach feed $gate_feeds {
+    set branch 0
+    foreach iterm [[[$feed findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match ICG* [[$inst getMaster] getName]] || $inst in $leaves || $inst in $macro_leaves} {
+            lappend leaf_loads $iterm
+        } else {
+            set branch 1
+        }
+    }
+    if {!$branch} {
+        lappend clusters $feed
+    }
+}
+
+# each load goes to the nearest driver that still has room for its pin, and each
+# driver then moves from where it stood towards the middle of its loads by the
+# given share of the way, three times over; a load that finds no room goes to
+# the nearest driver
+proc deal_to_nearest {loads drivers room share} {
+    set origins {}
+    foreach driver $drivers {
+        dict set origins $driver [$driver getLocation]
+    }
+    set pin_load {}
+    foreach iterm $loads {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {![dict exists $pin_load $master]} {
+            set lib_pin [lindex [get_lib_pins */$master/[[$iterm getMTerm] getName]] 0]
+            dict set pin_load $master [get_property $lib_pin capacitance]
+        }
+    }
+    for {set round 0} {$round < 3} {incr round} {
+        set pairs {}
+        foreach iterm $loads {
+            lassign [[$iterm getInst] getLocation] x y
+            foreach driver $drivers {
+                lassign [$driver getLocation] driver_x driver_y
+                lappend pairs [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $iterm $driver]
+            }
+        }
+        set owner {}
+        set nearest {}
+        set used {}
+        foreach pair [lsort -integer -index 0 $pairs] {
+            lassign $pair distance iterm driver
+            if {![dict exists $nearest $iterm]} {
+                dict set nearest $iterm $driver
+            }
+            if {[dict exists $owner $iterm]} {
+                continue
+            }
+            set pin [dict get $pin_load [[[$iterm getInst] getMaster] getName]]
+            set load [expr {[dict exists $used $driver] ? [dict get $used $driver] : 0.0}]
+            if {$load + $pin > $room} {
+                continue
+            }
+            dict set owner $iterm $driver
+            dict set used $driver [expr {$load + $pin}]
+        }
+        dict for {iterm driver} $nearest {
+            if {![dict exists $owner $iterm]} {
+                dict set owner $iterm $driver
+            }
+        }
+        set boxes {}
+        dict for {iterm driver} $owner {
+            lassign [[$iterm getInst] getLocation] x y
+            if {[dict exists $boxes $driver]} {
+                lassign [dict get $boxes $driver] x0 y0 x1 y1
+                set x0 [expr {min($x0, $x)}]
+                set y0 [expr {min($y0, $y)}]
+                set x1 [expr {max($x1, $x)}]
+                set y1 [expr {max($y1, $y)}]
+                dict set boxes $driver [list $x0 $y0 $x1 $y1]
+            } else {
+                dict set boxes $driver [list $x $y $x $y]
+            }
+        }
+        dict for {driver box} $boxes {
+            lassign $box x0 y0 x1 y1
+            lassign [dict get $origins $driver] x y
+            set x [expr {round($x + $share * (($x0 + $x1) / 2 - $x))}]
+            set y [expr {round($y + $share * (($y0 + $y1) / 2 - $y))}]
+            $driver setLocation $x $y
+            $driver setPlacementStatus PLACED
+        }
+    }
+    set moved 0
+    set farthest 0
+    dict for {iterm driver} $owner {
+        lassign [[$iterm getInst] getLocation] x y
+        lassign [$driver getLocation] driver_x driver_y
+        set farthest [expr {max($farthest, abs($driver_x - $x) + abs($driver_y - $y))}]
+        set net [[$driver findITerm Y] getNet]
+        if {[$iterm getNet] ne $net} {
+            $iterm disconnect
+            $iterm connect $net
+            incr moved
+        }
+    }
+    return [list $moved $farthest]
+}
+
+# a cluster buffer takes at most 40 fF of clock pins, which with its wire keeps a
+# BUFx24 near 40 ps at SS. Twelve gates had made up to 80 fF, since the ICGx8DC
+# that drives a large group has a 5.7 fF clock pin
+lassign [deal_to_nearest $leaf_loads $clusters 40.0 1.0] moved farthest
+puts [format "cts: %d of %d leaf loads moved among %d cluster buffers, farthest %.1f um from its buffer" \
+    $moved [llength $leaf_loads] [llength $clusters] [expr {$farthest / double($dbu)}]]
+
+# the cluster buffers are dealt the same way among the buffers that drive them,
+# all of one level, so no buffer changes depth. The builder's fourth level kept
+# a fixed grid where the clusters are not, and its nets reached 120 um with up to
+# 118 ps of slew once the clusters were smaller. Cluster buffers are dealt as
+# the BUFx24 that the slew passes make of nearly all of them, so that their pins
+# are counted at size
+set depths {}
+foreach cluster $clusters {
+    set depth 0
+    set net [[$cluster findITerm A] getNet]
+    while {[llength [$net getBTerms]] == 0 && [$net getFirstOutput] ne "NULL"} {
+        set input [[[$net getFirstOutput] getInst] findITerm A]
+        if {$input eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+        incr depth
+    }
+    dict lappend depths $depth $cluster
+}
+set level {}
+dict for {depth members} $depths {
+    if {[llength $members] > [llength $level]} {
+        set level $members
+    }
+}
+set parents {}
+set cluster_inputs {}
+foreach cluster $level {
+    set input [$cluster findITerm A]
+    lappend cluster_inputs $input
+    set parent [[[$input getNet] getFirstOutput] getInst]
+    if {$parent ni $parents} {
+        lappend parents $parent
+    }
+}
+set cluster_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+foreach cluster $clusters {
+    $cluster swapMaster $cluster_buffer
+}
+
+# the 16 fourth-level buffers have room for about 240 cluster buffers at 36 fF,
+# and the gates are too crowded in places for each cluster to find a near one,
+# so every fourth-level buffer gets a copy on the same input; copies that draw
+# no loads are removed below
+foreach parent $parents {
+    set copy [odb::dbInst_create $block [$parent getMaster] "[$parent getName]_copy"]
+    set net [odb::dbNet_create $block "[[[$parent findITerm Y] getNet] getName]_copy"]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect [[$parent findITerm A] getNet]
+    [$copy findITerm Y] connect $net
+    $copy setLocation {*}[$parent getLocation]
+    $copy setPlacementStatus PLACED
+    lappend parents $copy
+}
+lassign [deal_to_nearest $cluster_inputs $parents 36.0 1.0] moved farthest
+puts [format "cts: %d of %d cluster buffers moved among %d fourth-level buffers, farthest %.1f um from its driver" \
+    $moved [llength $cluster_inputs] [llength $parents] [expr {$farthest / double($dbu)}]]
 
 # the register tree above its leaves is left without loads and is removed
 set removed 0
@@ -358,6 +542,44 @@ foreach inst $first_level {
 }
 $root swapMaster [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 puts "cts: [llength $first_level] first-level buffers removed below [$root getName]"
+
+# the second-level buffers stood at the far ends of the root net, 70 um from the
+# root, and their inputs read 61 to 64 ps of slew on global routes. Each buffer
+# of the second and third levels moves halfway from its driver towards the
+# middle of its own loads, top down, which also takes up the third-level wires
+# that grew when the fourth level moved to its clusters
+set drivers [list $root]
+for {set level 2} {$level <= 3} {incr level} {
+    set branches {}
+    foreach driver $drivers {
+        lassign [$driver getLocation] driver_x driver_y
+        foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set branch [$iterm getInst]
+            set output [$branch findITerm Y]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+                continue
+            }
+            set xs {}
+            set ys {}
+            foreach load [[$output getNet] getITerms] {
+                if {[$load isInputSignal]} {
+                    lassign [[$load getInst] getLocation] x y
+                    lappend xs $x
+                    lappend ys $y
+                }
+            }
+            set x [expr {(2 * $driver_x + [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 4}]
+            set y [expr {(2 * $driver_y + [tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 4}]
+            $branch setLocation $x $y
+            $branch setPlacementStatus PLACED
+            lappend branches $branch
+        }
+    }
+    set drivers $branches
+}
 
 # a buffer halfway from the core_clk pin to the root splits the 90 um between
 # them. Through the port's own driver the root's input had 78 ps of slew on

@@ -112,6 +112,9 @@ foreach pass {0 1} delay_cell {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L} delay_step {
     lassign [clock_leaves] leaves target
     if {$pass == 0} {
         set goal $target
+        set means [lsort -real [dict values $leaves]]
+        puts [format "route: before the balance, leaf drivers %.1f to %.1f ps, 99%% of clock pins by %.1f ps" \
+            [lindex $means 0] [lindex $means end] $goal]
     }
     set masters [cell_masters]
     global_route -start_incremental
