@@ -85,9 +85,11 @@ proc legalize_new {masters} {
 # later than the placement estimate put them and the east ones 12 ps later.
 # Every core clock pin hangs from one leaf driver, a gate or a buffer, judged
 # by the mean arrival at its pins. A driver that is early against the arrival
-# of the latest 1% of the pins gets one BUFx4 in front for each 30 ps, and a
-# second pass against the same goal takes up what the first left in finer
-# steps, one BUFx2 for each 15 ps
+# of the latest 1% of the pins gets BUFx4 delay buffers in front, in three
+# passes against the same goal. The first pass counts 30 ps a buffer and each
+# later pass the delay that the buffers of the pass before it gave on average,
+# since a BUFx4 beside its load gives well under 30 ps on global routes and
+# fixed steps of 30 and 15 ps left about half of each gap open (run r24)
 proc clock_leaves {} {
     set sums {}
     set arrivals {}
@@ -107,8 +109,9 @@ proc clock_leaves {} {
 
 set block [ord::get_db_block]
 set delays 0
-foreach pass {0 1} delay_cell {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L} delay_step {30 15} {
-    set delay_buffer [[ord::get_db] findMaster $delay_cell]
+set delay_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set delay_step 30.0
+foreach pass {0 1 2} {
     lassign [clock_leaves] leaves target
     if {$pass == 0} {
         set goal $target
@@ -117,9 +120,13 @@ foreach pass {0 1} delay_cell {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L} delay_step {
             [lindex $means 0] [lindex $means end] $goal]
     }
     set masters [cell_masters]
+    set counts {}
     global_route -start_incremental
     dict for {leaf arrival} $leaves {
         set count [expr {int(($goal - $arrival + $delay_step / 3.0) / $delay_step)}]
+        if {$count > 0} {
+            dict set counts $leaf $count
+        }
         set input [$leaf findITerm [expr {[string match ICG* [[$leaf getMaster] getName]] ? "CLK" : "A"}]]
         lassign [$leaf getLocation] x y
         for {set i 0} {$i < $count} {incr i} {
@@ -144,10 +151,37 @@ foreach pass {0 1} delay_cell {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L} delay_step {
     # (inconsistent parasitics state); the placement estimate clears the marks
     estimate_parasitics -placement
     estimate_parasitics -global_routing
+    set before $leaves
     set leaves [lindex [clock_leaves] 0]
     set means [lsort -real [dict values $leaves]]
-    puts [format "route: balance pass %d, %d clock delay buffers for %.1f ps, leaf drivers %.1f to %.1f ps" \
-        $pass $delays $goal [lindex $means 0] [lindex $means end]]
+    puts [format "route: balance pass %d, %d clock delay buffers for %.1f ps at %.1f ps each, leaf drivers %.1f to %.1f ps" \
+        $pass $delays $goal $delay_step [lindex $means 0] [lindex $means end]]
+
+    # a buffer's delay is what its leaf gained beyond the drift of the leaves
+    # that got none, since the incremental route also moves those
+    set gained 0.0
+    set added 0
+    set drift 0.0
+    set still 0
+    dict for {leaf arrival} $leaves {
+        if {![dict exists $before $leaf]} {
+            continue
+        }
+        set change [expr {$arrival - [dict get $before $leaf]}]
+        if {[dict exists $counts $leaf]} {
+            set gained [expr {$gained + $change}]
+            incr added [dict get $counts $leaf]
+        } else {
+            set drift [expr {$drift + $change}]
+            incr still
+        }
+    }
+    if {$still > 0} {
+        set gained [expr {$gained - $drift / $still * [dict size $counts]}]
+    }
+    if {$added > 0 && $gained > 5.0 * $added} {
+        set delay_step [expr {$gained / $added}]
+    }
 }
 
 # hold again on the parasitics of the global routes, so that detailed routing
