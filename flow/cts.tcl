@@ -305,13 +305,11 @@ dict for {macro pins} $macro_pins {
     incr index
 }
 
-# gates, ungated leaves and macro leaves are dealt again to the nearest cluster
-# buffer with room, and each cluster buffer moves to the middle of its loads. The
-# builder's clusters reached 40 um across, and on global routes a gate 25 to 31 um
-# from its cluster buffer came about 25 ps late with up to 110 ps of slew (run
-# r17). Only leaf loads move: a buffer that feeds gates and also drives another
-# buffer of the tree is a branch point and keeps its place, since moving its
-# cluster buffers put them a level deeper
+# gates, ungated leaves and macro leaves are dealt again among the cluster
+# buffers. The builder's clusters reached 40 um across, and a gate 25 to 33 um
+# from its buffer came 25 to 55 ps late on global routes (runs r17 and r24). A
+# buffer that feeds gates and also drives another tree buffer is a branch point
+# and keeps its loads, so that no cluster buffer ends up a level deeper
 set leaf_loads {}
 set clusters {}
 foreach feed $gate_feeds {
@@ -333,14 +331,9 @@ foreach feed $gate_feeds {
 }
 
 # each load goes to the nearest driver that still has room for its pin, and each
-# driver then moves from where it stood towards the middle of its loads by the
-# given share of the way, three times over; a load that finds no room goes to
-# the nearest driver
-proc deal_to_nearest {loads drivers room share} {
-    set origins {}
-    foreach driver $drivers {
-        dict set origins $driver [$driver getLocation]
-    }
+# driver then moves to the middle of its loads, three times over; a load that
+# finds no room goes to the nearest driver
+proc deal_to_nearest {loads drivers room} {
     set pin_load {}
     foreach iterm $loads {
         set master [[[$iterm getInst] getMaster] getName]
@@ -398,10 +391,7 @@ proc deal_to_nearest {loads drivers room share} {
         }
         dict for {driver box} $boxes {
             lassign $box x0 y0 x1 y1
-            lassign [dict get $origins $driver] x y
-            set x [expr {round($x + $share * (($x0 + $x1) / 2 - $x))}]
-            set y [expr {round($y + $share * (($y0 + $y1) / 2 - $y))}]
-            $driver setLocation $x $y
+            $driver setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
             $driver setPlacementStatus PLACED
         }
     }
@@ -421,19 +411,17 @@ proc deal_to_nearest {loads drivers room share} {
     return [list $moved $farthest]
 }
 
-# a cluster buffer takes at most 40 fF of clock pins, which with its wire keeps a
-# BUFx24 near 40 ps at SS. Twelve gates had made up to 80 fF, since the ICGx8DC
-# that drives a large group has a 5.7 fF clock pin
-lassign [deal_to_nearest $leaf_loads $clusters 40.0 1.0] moved farthest
+# a cluster buffer takes at most 40 fF of clock pins. The builder counts loads,
+# and twelve ICGx8DC (5.7 fF each) with their wire had slowed a BUFx24 to 75 to
+# 115 ps of slew however compact the cluster
+lassign [deal_to_nearest $leaf_loads $clusters 40.0] moved farthest
 puts [format "cts: %d of %d leaf loads moved among %d cluster buffers, farthest %.1f um from its buffer" \
     $moved [llength $leaf_loads] [llength $clusters] [expr {$farthest / double($dbu)}]]
 
-# the cluster buffers are dealt the same way among the buffers that drive them,
-# all of one level, so no buffer changes depth. The builder's fourth level kept
-# a fixed grid where the clusters are not, and its nets reached 120 um with up to
-# 118 ps of slew once the clusters were smaller. Cluster buffers are dealt as
-# the BUFx24 that the slew passes make of nearly all of them, so that their pins
-# are counted at size
+# cluster buffers are dealt the same way among the fourth-level buffers, those
+# of the commonest depth only. The fourth level stands on a fixed grid, and with
+# the smaller clusters its nets reached 120 um and 118 ps of slew. Cluster
+# buffers are counted as the BUFx24 that the slew passes make of nearly all
 set depths {}
 foreach cluster $clusters {
     set depth 0
@@ -448,15 +436,15 @@ foreach cluster $clusters {
     }
     dict lappend depths $depth $cluster
 }
-set level {}
+set cluster_level {}
 dict for {depth members} $depths {
-    if {[llength $members] > [llength $level]} {
-        set level $members
+    if {[llength $members] > [llength $cluster_level]} {
+        set cluster_level $members
     }
 }
 set parents {}
 set cluster_inputs {}
-foreach cluster $level {
+foreach cluster $cluster_level {
     set input [$cluster findITerm A]
     lappend cluster_inputs $input
     set parent [[[$input getNet] getFirstOutput] getInst]
@@ -469,10 +457,9 @@ foreach cluster $clusters {
     $cluster swapMaster $cluster_buffer
 }
 
-# the 16 fourth-level buffers have room for about 240 cluster buffers at 36 fF,
-# and the gates are too crowded in places for each cluster to find a near one,
-# so every fourth-level buffer gets a copy on the same input; copies that draw
-# no loads are removed below
+# at 36 fF the 16 fourth-level buffers left clusters in crowded places up to
+# 105 um from a driver with room, so each gets a copy on the same input; a copy
+# that draws no loads is removed below
 foreach parent $parents {
     set copy [odb::dbInst_create $block [$parent getMaster] "[$parent getName]_copy"]
     set net [odb::dbNet_create $block "[[[$parent findITerm Y] getNet] getName]_copy"]
@@ -483,7 +470,7 @@ foreach parent $parents {
     $copy setPlacementStatus PLACED
     lappend parents $copy
 }
-lassign [deal_to_nearest $cluster_inputs $parents 36.0 1.0] moved farthest
+lassign [deal_to_nearest $cluster_inputs $parents 36.0] moved farthest
 puts [format "cts: %d of %d cluster buffers moved among %d fourth-level buffers, farthest %.1f um from its driver" \
     $moved [llength $cluster_inputs] [llength $parents] [expr {$farthest / double($dbu)}]]
 
