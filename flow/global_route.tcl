@@ -88,8 +88,7 @@ proc legalize_new {masters} {
 # of the latest 1% of the pins gets BUFx4 delay buffers in front, in three
 # passes against the same goal. The first pass counts 30 ps a buffer and each
 # later pass the delay that the buffers of the pass before it gave on average,
-# since a BUFx4 beside its load gives well under 30 ps on global routes and
-# fixed steps of 30 and 15 ps left about half of each gap open (run r24)
+# since a BUFx4 beside its load gave 23 to 27 ps on global routes (run r24)
 proc clock_leaves {} {
     set sums {}
     set arrivals {}

@@ -4,10 +4,10 @@ r24: core clock tree clustered by pin load, with a doubled fourth level and a me
 This run took the placed database of run r23 (RTL of r21 with the serial front, stages of
 r12 and r17) through the clock tree stage of commit 28da018 (fb43d85 only shortens its
 comments) and the routing stage of commit 4544a81, up to the end of its global route, on 3
-threads. The tree stage's database and the
-routing stage's database were each judged on a fresh global route (same layers and
-adjustment as the flow), whose parasitics were written as SPEF and read by the project's
-own checks, ``tests/final/clock_tree.tcl`` and ``tests/final/clock_slew.tcl``. No mode's
+threads. The tree stage's database and the routing stage's database were each judged on a
+fresh global route (same layers and adjustment as the flow), whose parasitics were written
+as SPEF and read by the project's own checks, ``tests/final/clock_tree.tcl`` and
+``tests/final/clock_slew.tcl``. No mode's
 constraints limit clock-path slew, so the slew check read a copy of the functional
 constraints with ``set_max_transition 60 -clock_path`` added. The figures before are those
 of r23's own tree and routing stage databases, on the same netlist and placement. All
@@ -69,7 +69,7 @@ first at 30 ps a buffer and each later pass at the delay that the buffers of the
 before gave on average, after removing the drift of the leaves that got none. The stage
 now also prints the spread before the balance. On this tree the balance at fixed steps of
 30 ps (``BUFx4``) and 15 ps (``BUFx2``) left the leaf drivers at 303.9 to 362.1 ps with
-derate, the measured steps ended at 306.0 to 351.1 ps::
+derate, and the measured steps left them at 306.0 to 351.1 ps::
 
     route: before the balance, leaf drivers 263.0 to 341.8 ps, 99% of clock pins by 330.8 ps
     route: balance pass 0, 797 clock delay buffers for 330.8 ps at 30.0 ps each, leaf drivers 295.9 to 348.9 ps
