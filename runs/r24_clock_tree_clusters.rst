@@ -101,7 +101,8 @@ t6    t5 with a copy of each fourth-level buffer               tables below (tre
 t7    t6's tree, balance at the measured step                  tables below (routing stage)
 ===== ======================================================== ======================================
 
-The routing stage also ran once on t6's tree with the fixed balance steps. It reached its
+The tree stage of fb43d85 was run again on the same placement and printed the same stage
+lines as t6. The routing stage also ran once on t6's tree with the fixed balance steps. It reached its
 last line but stopped before writing its database, because its script was edited while it
 ran, so only its log is used above.
 
