@@ -279,35 +279,52 @@ slew on global routes (run r17). It halves its regions until one holds fewer tha
 and with about 1,285 gates and copies that gives four levels, of which the first is the
 lightest. So the first level is removed after the build and the root, a ``BUFx24``, drives the
 second level directly, with another ``BUFx24`` halfway between the pin and the root, because
-the 90 um from the pin reached the root with 78 ps of slew. The slew passes then size every
-tree net at SS, the nets into leaf drivers to 50 ps and those above them to 40 ps, and never
-split one, since every way of splitting loads tried in run
-r17 either diverged or built chains up to 19 levels deep.
+the 90 um from the pin reached the root with 78 ps of slew.
+
+The builder counts loads, not capacitance, and an ``ICGx8DC`` clock pin is 5.7 fF against
+2.1 fF for an ``ICGx4``, so a cluster of twelve gates carried about 70 fF of pins on one
+``BUFx24`` and was slow even when compact (run r24). It therefore clusters gates eight at a
+time within 20 um. After the build every gate, ungated leaf and macro leaf is dealt to the
+nearest cluster buffer that still has room for its clock pin, up to 40 fF of pins, and each
+cluster buffer moves to the middle of its loads. Only leaf loads move, so no buffer ends up a
+level deeper. The cluster buffers, made ``BUFx24``, are dealt the same way among the
+fourth-level buffers (36 fF each), each of which first gets a copy on the same input, and the
+second and third levels move halfway towards the middle of their loads. The slew passes then
+size every tree net at SS, the nets into leaf drivers to 50 ps and those above them to 40 ps,
+and never split one, since every way of splitting loads tried in run r17 either diverged or
+built chains up to 19 levels deep.
 
 The tree is balanced on the parasitics of global routes in the routing stage, because the
 west half of the tree arrives up to 48 ps later there than the placement estimate puts it.
 Each leaf driver (gate, ungated leaf or macro leaf) is judged by the mean arrival at its
-pins, and one that is early against the arrival that 99% of the pins reach gets one
-``BUFx4`` in front of it for each 30 ps, then a ``BUFx2`` for each 15 ps, in incrementally
-routed passes. The balance only adds delay, so it cannot lower insertion.
+pins, and one that is early against the arrival that 99% of the pins reach gets ``BUFx4``
+delay cells in front of it, in three incrementally routed passes. After the first pass each
+pass takes its step from the delay that the previous pass's cells gave (23 to 27 ps, not the
+30 ps assumed before). The balance only adds delay, so it cannot lower insertion.
 
-The tree of run r17 on the placed database of run r12 gives these figures on a fresh global
-route of the routing stage's result, at SS without OCV, measured by the project's clock tree
-and clock slew checks.
+On the placement of run r23 (the present netlist) the tree of run r17 and that of run r24 give
+these figures on a fresh global route of the routing stage's result, at SS without OCV,
+measured by the project's clock tree and clock slew checks (the latter with a 60 ps clock-path
+limit added to the constraints of ``func``, which set none). Run r23 also routed r17's tree
+in detail, and its extracted wires gave the last column.
 
-============================================ ============ =============== ===============
-Figure                                       Target       run r16          run r17
-============================================ ============ =============== ===============
-insertion delay at register and macro pins   under 300 ps 320.3 to 403.6   297.7 to 378.3
-skew (range of arrivals)                     under 30 ps  83.3 ps          80.6 ps
-largest tree pin slew at SS (pins over 60)   60 ps        185.2 ps (75)    108.9 ps (30)
-largest tree pin slew at TT (pins over 60)   60 ps        188.7 ps (56)    106.3 ps (18)
-============================================ ============ =============== ===============
+============================================ ============ =============== =============== ===============
+Figure                                       Target       r17 tree         r24 tree         r17 tree routed
+============================================ ============ =============== =============== ===============
+insertion delay at register and macro pins   under 300 ps 329.8 to 434.3   283.1 to 338.5   397.2 to 467.7
+skew (range of arrivals)                     under 30 ps  104.5 ps         55.4 ps          70.5 ps
+largest tree pin slew at SS (pins over 60)   60 ps        145.2 ps (41)    68.9 ps (4)      281.2 ps (81)
+largest tree pin slew at TT (pins over 60)   60 ps        141.8 ps (19)    64.1 ps (2)      279.0 ps (58)
+clock delay buffers from the balance         none         6,348            1,208            6,348
+============================================ ============ =============== =============== ===============
 
-All three still miss. The late and slow pins are cluster outliers, a few gates 25 to 31 um
-from their cluster buffer (on one leaf net ten loads arrive at 256.4 ps with 29 ps of slew and
-one 31 um away at 281.8 ps with 94.3 ps), so moving those loads to the nearest cluster buffer,
-or clustering at a smaller diameter, comes next. This tree has not been routed in detail.
+All three targets still miss with the tree of r24, which has not been routed in detail.
+Before the balance it reaches 99% of the flops by 313.5 ps through seven LVT cells of 30 to
+45 ps each, so the balance cannot bring insertion under 300 ps without a faster path (one cell
+fewer, or SLVT tree buffers, which take 27.6 ps where an LVT ``BUFx24`` takes 32.4 ps at 23 fF).
+The remaining slew misses are the inputs of cluster buffers on one fourth-level copy near the
+context banks, 35 to 45 um from it, and each delay cell takes a 5.7 fF pin off its cluster
+net, so the balance leaves the leaf drivers 45 ps apart.
 
 The trunk nets, those that drive only clock buffers, get a non-default rule of double
 width and spacing (``clock_trunk``), which global routing reserves. Detailed routing puts
