@@ -55,23 +55,31 @@ which now meet the clock at placement. The extractor's ranking (-1,269.5 ps), it
 the descriptor FIFO (-518.8 ps) and the event counters (-388.5 ps) still miss in the whole
 design, where synthesis deepens every path towards the serial front's chain (run r14).
 
-Run r17 rebuilt the core clock tree on r12's placement: the builder runs without dummy loads
-(one read 185.2 ps of slew on global routes), the lightest of its four levels is removed with a
-buffer halfway from the pin to the root, the slew passes only size, and clock wires are
-estimated at the values that extraction gave on r09's routed clock nets. On a fresh global route
-the clock pins are reached between 297.7 and 378.3 ps (r16: 320.3 to 403.6 ps), skew 80.6 ps,
-and the worst tree pin slew is 108.9 ps at SS and 106.3 ps at TT (30 and 18 pins over 60 ps),
-so insertion, skew and slew all still miss; the late and slow pins are a few gates 25 to 31 um
-from their cluster buffer. Hold after the routing stage's repair is +5.0 ps with no overflow.
+Run r23 took the present netlist with the stages of r12 and r17 through detailed routing and
+the ECO stage, the first routed layout since r09. Its routed wires show where the remaining
+layout classes stand: on the extracted wires the core clock's skew is 70.5 ps and its insertion
+397.2 to 467.7 ps, 81 tree pins exceed 60 ps of slew at SS (worst 281.2 ps), 5,059 pins break
+the slew limit and 34 the capacitance limit before the ECO stage's repair, and hold is -12.7 ps
+before repair and +5.4 ps after it. The worst slew nets are synthesis buffer trees of
+``BUFx2`` drivers whose ten or eleven loads spread about 120 um across the context bank region
+and whose routed wires carry about 87 fF, three to four times what their half-perimeter
+predicts, so the placement estimate passes them.
+
+Run r24 rebuilt the clock tree's clusters by clock pin load (a cluster of twelve ``ICGx8DC``
+gates carried about 70 fF on one buffer) and balanced it in steps measured from the delay cells'
+own delay. On r23's placement and a fresh global route, insertion is 283.1 to 338.5 ps (r17's
+tree: 329.8 to 434.3 ps), skew 55.4 ps (104.5 ps), and the worst tree pin slew 68.9 ps at SS
+with 4 pins over 60 ps (145.2 ps, 41), with 1,208 delay cells in place of 6,348 and hold met.
+All three targets still miss, because the tree reaches 99% of the flops only by 313.5 ps through
+seven LVT cells. Run r25 fixed the grid at the hot spots' cause: strap pairs beside every macro
+edge that faces rows, not only pin edges, and M5 at half pitch outside the pass-through column.
+The flow's own drop estimate on the tree database falls from 2.27% and 2.26% to 2.02% and 1.42%
+(VDD and VSS), with no overflow. Neither r24 nor r25 has been routed in detail.
 
 Run r12 moved the reset pin near the three reset-gated outputs and timed their reset paths
-between the port budgets, widened the M8 and M9 mesh and added strap pairs in the macro pin
-channels (own drop figure on its tree database 2.73% and 2.09%), and blocked the first tracks
-beside macro edges where r08's M2 marker lay. With r11's tree on r12's placement the global
-route converges with no overflow at 39.41% of the tracks and hold +5.0 ps after the stage (run
-r16); nothing after global routing was run. The project's timing report now times the flops
-behind the clock gates in shift, which OpenSTA left untimed (13,127 of 13,127 clock pins on r09's
-database).
+between the port budgets, and blocked the first tracks beside macro edges where r08's M2 marker
+lay. The project's timing report times the flops behind the clock gates in shift, which OpenSTA
+left untimed (13,127 of 13,127 clock pins on r09's database).
 
 The function checks pass on the RTL of 6c3c177: bench, coverage and mutants (CI rehearsal); and on
 both netlists of r09 the gate-level bench, equivalence, crossings, structure and the comparison
@@ -89,15 +97,15 @@ alone), run r21 (the back end) and run r22 (the revised front integrated).
 | Target | Limit | Measured | Where | State |
 |---|---|---|---|---|
 | core clock setup at SS, func and bist | 943.4 ps, WNS >= 0 (-47 ps at placement) | WNS -9,972 ps placed, -10,853 ps on global routes, -11,071 ps at sign-off (6,555 of 27,964 endpoints); placed WNS -10,029.9 ps with the present RTL and stages; -1,666.3 ps placed with the revised front at a trial outline, before timing repair | r07, r08, r09; CI rehearsal of 6c3c177; r22 | open: serial parser front in stage 5 (r06); the revised front does not fit the outline |
-| hold at SS, TT, FF | >= 0 | -56.8 ps SS (23 endpoints), -101.9 ps TT (125), -129.0 ps FF (411), at sign-off; +5.0 ps after the routing stage's repair on global routes with r11's tree and locked legalization | r08, r09; r11 | open: not yet through a full run |
+| hold at SS, TT, FF | >= 0 | -56.8 ps SS (23 endpoints), -101.9 ps TT (125), -129.0 ps FF (411), at sign-off; +5.0 ps after the routing stage's repair on global routes with r11's tree and locked legalization; -12.7 ps on the routed wires of r23 before the ECO stage's repair, +5.4 ps after it (SS and FF) | r08, r09; r11; r23 | open: not yet through a full run |
 | output budget of the reset-gated valid | 420 ps | `core_rst_n` to `m_axis_data_tvalid` -458.6 ps at SS at sign-off; +58.1 ps (and +34.0 ps to `s_axis_tready`, +111.7 ps to `m_axis_desc_tvalid`) on r12's clock tree database, placement wires | r08, r09; r12 | open: not yet through a full run |
 | clock pulse width | >= 0 | -46.8 ps at SS on one flow-state cache flop | r08, r09 | open |
-| clock skew and insertion at SS | under 30 ps, under 300 ps | 410.4 ps and 333.5 to 743.9 ps on extracted wires (own check); 80.6 ps and 297.7 to 378.3 ps on a fresh global route with r17's tree, not yet routed | r08, r09; r17 | open: insertion over 300 ps |
+| clock skew and insertion at SS | under 30 ps, under 300 ps | 410.4 ps and 333.5 to 743.9 ps on extracted wires (own check); 80.6 ps and 297.7 to 378.3 ps on a fresh global route with r17's tree, not yet routed; 70.5 ps and 397.2 to 467.7 ps on r23's routed wires (r17's tree, present netlist); 55.4 ps and 283.1 to 338.5 ps with r24's tree on a fresh global route | r08, r09; r17; r23; r24 | open: insertion over 300 ps |
 | scan shift setup at SS | 10 ns | WNS -2,015 ps at sign-off (the functional paths of the parser front, timed into the scan flops' data pins) | r08, r09 | open |
 | port-register skew at SS | 5% of the period (47.2 ps) | 154.6 ps (137 of 2,342 port registers over) | r08, r09 sign-off | open |
-| clock slew, every corner | 60 ps | 492.6 ps at TT at a flow-state cache flop (259 of 13,114 clock pins over); 106.3 ps at TT and 108.9 ps at SS at tree pins on a fresh global route with r17's tree (18 and 30 pins over) | r08, r09 sign-off; r17 | open |
-| slew and capacitance | Liberty limits (320 ps, 92.16 fF) | 2,887 pins over slew (worst 2.97 ns), 22 over capacitance, at SS | r08, r09 | open |
-| static IR at the virus power | <= 2.4% per rail (3% at 1.25 times) | VDD 2.66%, VSS 2.50% at 101.5 mW (TT, virus window; 34.0 mW of it the stated SRAM power, an assumption); the project's report gives 2.56% and 2.44%, and 3.19% and 3.05% at 1.25 times | r08, r09 sign-off; r09 hand-off reports | open |
+| clock slew, every corner | 60 ps | 492.6 ps at TT at a flow-state cache flop (259 of 13,114 clock pins over); 106.3 ps at TT and 108.9 ps at SS at tree pins on a fresh global route with r17's tree (18 and 30 pins over); 281.2 ps at SS and 279.0 ps at TT at tree pins on r23's routed wires (81 and 58 pins over); 68.9 ps and 64.1 ps with r24's tree on a fresh global route (4 and 2 pins over) | r08, r09 sign-off; r17; r23; r24 | open |
+| slew and capacitance | Liberty limits (320 ps, 92.16 fF) | 2,887 pins over slew (worst 2.97 ns), 22 over capacitance, at SS; 5,059 over slew and 34 over capacitance on r23's extracted wires before the ECO stage's repair, 1,374 and 7 after it | r08, r09; r23 | open |
+| static IR at the virus power | <= 2.4% per rail (3% at 1.25 times) | VDD 2.66%, VSS 2.50% at 101.5 mW (TT, virus window; 34.0 mW of it the stated SRAM power, an assumption); the project's report gives 2.56% and 2.44%, and 3.19% and 3.05% at 1.25 times; the flow's own estimate on the tree database 2.27% and 2.26% with r12's grid, 2.02% and 1.42% with r25's (169 mW with every output toggling in half the cycles) | r08, r09 sign-off; r09 hand-off reports; r23, r25 | open |
 | latency, stream in to descriptor out | <= 11 cycles | 10 (also 10 with the revised front) | bench of 6c3c177 (CI rehearsal); r22 | met |
 | lost cycles beyond the throughput rule | 0 | 0 in every run that measures it (also with the revised front) | bench of 6c3c177 (CI rehearsal); r22 | met |
 | bench runs on RTL | all pass | 15 of 15 items, with a directed case for each finding of the revised front's review; 15 of 15 with the revised front in place of the serial one | bench of 6c3c177 (CI rehearsal); r22 | met |
