@@ -75,6 +75,15 @@ On the extracted wires 5,059 pins break the slew limit and 34 the capacitance li
 the cause of the slew misses after routing. Hold on the extracted wires is -12.7 ps before repair
 (r09: -58.3 ps).
 
+The worst pins (1.6 ns of slew) sit on synthesis buffer trees. A ``BUFx2`` drives ten or eleven
+gates or further ``BUFx2`` cells spread from x = 72 to 190 um across the context bank region at
+y = 40 to 85 um, a half-perimeter of 125 to 152 um, and the extracted wire of each such net
+carries 84 to 93 fF (``_081341_``, ``_081837_``, ``_092334_``, ``_080894_``), three to four times
+what its half-perimeter predicts, because the route crosses or skirts the banks, whose
+obstructions cover M1 to M4. The placement estimate sees about 30 fF and passes the net, and the
+routing stage's repair runs on placement wires too. 114 nets carry more than 60 fF. A repair that
+bounds the wire length between buffers at placement is tried in run r27.
+
 Clock tree on the routed wires
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -94,3 +103,12 @@ Skew is 70.5 ps against 410.4 ps in r08, but insertion is 467.7 ps against the p
 because the balance aims every leaf at the latest one. The slowest pins are the inputs of leaf
 and second-level buffers, whose nets carry the long wires of the upper tree (clkbuf_2_2_0 at
 108.9 ps, clkbuf_leaf_116 at 281.2 ps).
+
+Not run
+~~~~~~~
+
+The ECO stage's full re-route was still in its detailed route when this record was written
+(99,464 markers after its first pass and 32,456 after its second, again partly swapped out), so
+the fill, the GDS, the hand-off views and reports and sign-off were not run on this layout, and
+the markers, slew, clock and drop figures of the final layout are not known. Hold was timed at
+SS and FF only. The stages of runs r24 and r25 came after this run and are not in it.
