@@ -92,7 +92,10 @@ in its CI rehearsal), runs r08 and r09 (routing, ECO stage and sign-off of the s
 through global routing only), run r09's hand-off reports (the report scripts of bb31c1e and
 f9e0f49 on r09's final database, and of 87056c2 for shift), run r12 (floorplan, grid and placement
 stages on r09's synthesized netlist, through the clock tree), runs r13, r15 and r18 to r20 (units
-alone), run r21 (the back end) and run r22 (the revised front integrated).
+alone), run r21 (the back end), run r22 (the revised front integrated), run r23 (the present
+netlist, 342b3ea, through detailed routing and the ECO stage's repair), runs r24 and r25 (clock
+tree and grid stages of 4544a81 and a2560f0 on r23's placement, through global routing) and run
+r26 (the front model alone).
 
 | Target | Limit | Measured | Where | State |
 |---|---|---|---|---|
@@ -144,26 +147,33 @@ Two coverage points are missed: the AHB slave's default state arm, reachable onl
 state before the first fabric reset, and the cache's duplicate-entry search, which feeds an
 assertion and is excluded with that reason.
 
-Open work, most important first: a form of the parser front small enough for the fixed outline
-(the revised front's cells must shrink by about 10,600 um2; the word table is registered twice,
-and the lane stage's facts and stages 3 and 4 are the largest parts), then its timing in the
-whole design, where every stage of it misses by 0.8 to 1.7 ns before repair; the extractor's
-ranking and assembly and the event counters, which also miss only in the whole design; the
-pass register of the specification in place of the model's skid (design review, row I1); the
-clock tree on routed wires and its port-register skew; slew repair that holds on routed wires
-(2,887 pins were over after the ECO stage's re-route); the reset-gated valid outputs' budget;
-and then a full `make signoff` on the new netlist, whose rtl check should prove the cache flops
-and whose `[[retimed]]` entries need checking against the rank register's copy of the
-connection-end flag. Flat timing across a hierarchy does not apply: the design is one flat
-level.
+Open work, most important first: a third attempt at a parser front small enough for the fixed
+outline (after r26 it is 2.26 times its budget; the table must be about half as wide and the lane
+stage built on stage 2's line facts), with the seven faults of the review of its input register
+(design review, rows I6 to I12) fixed and tested, then its timing in the whole design, where every
+stage of it misses by 0.8 to 1.7 ns before repair; the extractor's ranking and assembly and the
+event counters, which also miss only in the whole design; a clock tree that reaches its leaves
+by 300 ps (r24 reaches 99% of the flops only by 313.5 ps through seven LVT cells) and its
+port-register skew; slew repair that holds on routed wires, starting with the synthesis buffer
+trees across the context bank region (r23); the ECO stage's repair routed incrementally rather
+than by a full re-route, which took most of r09's ECO stage; the reset-gated valid outputs'
+budget on routed wires; and then a full `make signoff` with the stages of r24 and r25, whose rtl
+check should prove the cache flops and whose `[[retimed]]` entries need checking against the
+rank register's copy of the connection-end flag. Flat timing across a hierarchy does not apply:
+the design is one flat level.
 
 Weaknesses found and not yet fixed: the reference's table walk takes a bare LF inside a
 Content-Length value as a line end without its digit checks, so that one table entry differs
 from the machine (no bench case reaches it); the reference keeps only the last ten hex digits of
 a chunk-size run, which matters only past the ninth digit, itself an error; the lane stage's
 word facts read the loop's pass kind, whose extra load is untimed in the loop's harness; the
-unit tests of the revised front share authors with their units; and the harness figures vary by
-about 50 ps between near-equal netlists.
+unit tests of the revised front share authors with their units; the harness figures vary by
+about 50 ps between near-equal netlists, and the front's area by about 250 um2 between
+syntheses of equal RTL (r26); the review rows I6 to I12 are reasoned from the written plan, and
+no test yet shows whether the parser model has those faults; the flow's drop estimate assumes
+the same activity everywhere, so it cannot show the virus gathering in the tokenizer and banks;
+and the clock slew check reads no limit from the modes' constraints, which set none, so the
+60 ps figures above come from a copy of the functional constraints with the limit added.
 
 ## Documents
 
