@@ -82,7 +82,12 @@ carries 84 to 93 fF (``_081341_``, ``_081837_``, ``_092334_``, ``_080894_``), th
 what its half-perimeter predicts, because the route crosses or skirts the banks, whose
 obstructions cover M1 to M4. The placement estimate sees about 30 fF and passes the net, and the
 routing stage's repair runs on placement wires too. 114 nets carry more than 60 fF. A repair that
-bounds the wire length between buffers at placement is tried in run r27.
+bounds the wire length between buffers at placement (``repair_design -max_wire_length 60``) was
+started on this placement, and placed the design at 25,241 um2 and -10,049.1 ps (against 24,901
+um2 and -10,338.8 ps) with the floorplan check and sign-off's early checks passing, but its global
+route had not converged after 27 extra rounds (this run's needed 14) when it was stopped to leave
+the memory to the ECO stage's route. It is not in the flow, and its effect on the routed slew is
+not known.
 
 Clock tree on the routed wires
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
