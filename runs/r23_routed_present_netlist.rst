@@ -109,11 +109,24 @@ because the balance aims every leaf at the latest one. The slowest pins are the 
 and second-level buffers, whose nets carry the long wires of the upper tree (clkbuf_2_2_0 at
 108.9 ps, clkbuf_leaf_116 at 281.2 ps).
 
+ECO stage's route
+~~~~~~~~~~~~~~~~~
+
+The stage's full re-route ended with no marker and no antenna violation, after 99,464 markers in
+its first pass and 40 in its ninth::
+
+    [INFO DRT-0199]   Number of violations = 40.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+    eco: 0 antenna violations after detailed route
+
+So the markers of r08 (M2 beside context bank 0) and of this run's routing stage do not remain in
+the ECO stage's layout, with the track blockages of run r12 in place.
+
 Not run
 ~~~~~~~
 
-The ECO stage's full re-route was still in its detailed route when this record was written
-(99,464 markers after its first pass and 32,456 after its second, again partly swapped out), so
-the fill, the GDS, the hand-off views and reports and sign-off were not run on this layout, and
-the markers, slew, clock and drop figures of the final layout are not known. Hold was timed at
+The fill, the GDS, the hand-off views and reports and sign-off had not run on this layout when
+this record was written, so the slew, clock, hold and drop figures of the final layout are not
+known, and the routed figures above are those before the ECO stage's re-route. Hold was timed at
 SS and FF only. The stages of runs r24 and r25 came after this run and are not in it.

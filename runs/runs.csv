@@ -22,7 +22,7 @@ r19_front_blocks,2026-12-26,43e2688 (tests/harness and tests/unit),placement and
 r20_lane_stage,2026-12-26,"359de52 (units, harness and test)",placement and timing repair of the lane stage harness alone,-642.4 ps at SS with 5% OCV (stage 6 -641.9 ps; lane outputs -239.0 ps),-454822.4 ps,,,,6797 um2 (harness); stage 6 2665 um2 and word facts 3134 um2 after synthesis,lane stage (stage 6) with its word facts and first piece beside stage 5; exact against the reference walk on 9 seeds (6405361 lanes); 20ec7fc placed at -819.2 ps and 5941b49 at -809.5 ps; over the 3620 um2 left at the fixed outline
 r21_pipeline,2026-12-26,"81b32e4, 5895a39, dc9b565 and dbb13ca (RTL; dbb13ca placed through a copy of the placement stage, see the record)",design placement of each commit and the extractor harness,-1269.5 ps outside the front at dbb13ca (-1269.8 ps at 9f91468); front -10338.8 ps placed func,-22105892 ps placed func,,not routed,not routed,24901 um2 with macros at dbb13ca (24339 at 9f91468),"pipeline to the specification's table (stage-7 register, assembly into the descriptor FIFO, piece at stage 8, 11 cache entries), latency 10 and lost cycles 0 as before, bench 15 of 15; stall, write-back, payload ready and stage-1 groups from -575.7 ps to none below -47 ps; extractor and counters still miss in the design; extractor harness -1.2 ps after repair; make place stops on dbb13ca with RSZ-3006 at the tready gate"
 r22_revised_front_integrated,2026-12-26,3bd891a (bench) and 4a560bd (synthesis and placement),"synthesis; placement refused at the fixed outline (GPL-0301), placed at a trial outline of 298.5 x 229.6 um","-1666.3 ps placed func at the trial outline, ideal clocks, before timing repair",-6440112.5 ps,-9.9 ps,,,38236 um2 placed at the trial outline; 84.2% of the fixed core with scan flops (cap 60%),"revised front integrated: bench 15 of 15 and make bench-revised 11 of 11 runs (lost_cycles 0, latency_cycles 10); 218,670 cells and 26,903 flops synthesized; kept as a parser model under tests because it does not fit the outline"
-r23_routed_present_netlist,2026-12-26,"342b3ea (RTL of r21 and stages of r12 and r17; synthesized netlist of the CI rehearsal of 6c3c177, equal stamp)",detailed route and the ECO stage's repair; the ECO stage's route still running when this row was written,-11677.9 ps on the routed wires (SS),-27290678.3 ps on the routed wires (SS),"-12.7 ps before the ECO repair, +5.4 ps after (SS and FF)",0 at 42.28% of tracks,"7 markers after the routing stage (3 M2 end-of-line keep-outs, 2 M3 spacings, 1 M3 short with VSS)",26680 um2 with macros after global routing,"first routed layout of the present netlist; routed clock skew 70.5 ps, insertion 397.2 to 467.7 ps, tree pin slew up to 281.2 ps at SS (81 pins over 60 ps) with 6,348 balance cells; 5,059 slew and 34 capacitance misses on extracted wires before the ECO repair, 1,374 and 7 after; detailed route 2 h 21 min partly swapped out"
+r23_routed_present_netlist,2026-12-26,"342b3ea (RTL of r21 and stages of r12 and r17; synthesized netlist of the CI rehearsal of 6c3c177, equal stamp)","the ECO stage's route (fill, GDS and sign-off not run)",-11677.9 ps on the routed wires (SS),-27290678.3 ps on the routed wires (SS),"-12.7 ps before the ECO repair, +5.4 ps after (SS and FF)",0 at 42.28% of tracks,0 markers after the ECO stage's route (7 after the routing stage),26680 um2 with macros after global routing,"first routed layout of the present netlist; routed clock skew 70.5 ps, insertion 397.2 to 467.7 ps, tree pin slew up to 281.2 ps at SS (81 pins over 60 ps) with 6,348 balance cells; 5,059 slew and 34 capacitance misses on extracted wires before the ECO repair, 1,374 and 7 after; detailed route 2 h 21 min partly swapped out"
 r24_clock_tree_clusters,2026-12-26,28da018 (clock tree stage; fb43d85 shortens its comments) and 4544a81 (routing stage) on the placed database of r23,global route (trial t7; not routed),-11339.2 ps on global routes,-25672307.0 ps on global routes,+5.1 ps after the routing stage's repair,0 at 43.06% of tracks,,26222 um2 with macros after global routing,"gate clusters of 8 within 20 um, gates and leaves dealt to the nearest cluster buffer with room for 40 fF of clock pins, fourth level doubled, balance at the measured step; on a fresh global route at SS clock pins 283.1 to 338.5 ps (skew 55.4 ps; r23 329.8 to 434.3 ps and 104.5 ps), tree slew at most 68.9 ps at SS with 4 pins over 60 ps and 64.1 ps at TT with 2 (r23 145.2 ps, 41 and 141.8 ps, 19); 1208 clock delay buffers (r23 6348); insertion, skew and slew targets still missed; detailed route not run"
 r25_grid_hot_spots,2026-12-26,a2560f0 (grid stage) on the synthesized netlist and floorplan of r23,global route (not routed),-11122.8 ps on global routes (r23 -11176.1),-25278712.3 ps on global routes,+5.0 ps after the routing stage's repair,0 at 42.86% of tracks (r23 0 at 42.28%),,26674 um2 with macros after global routing,"M5 at half pitch outside the pass-through column and strap pairs beside every macro edge that faces rows; flow's drop estimate on the tree database VDD 2.02% VSS 1.42% at 169.0 mW (r23 2.27% 2.26% at 168.8 mW), on the global route database 2.15% and 1.42% at 183.0 mW; detailed route, DRC and sign-off's ir not run"
 r26_front_area,2026-12-26,"ee07f4c to 0088c25 (model and audit), 5dbf1d4 and d6277dd (harnesses)",synthesis of the front alone at each step; placement and timing repair of the loop and stage 2 harnesses,+69.6 ps loop harness at SS with 5% OCV (repair aimed 150 ps beyond the clock; +71.8 ps on 342b3ea),0,,,,16786 um2 front alone with scan flops (18234 on 342b3ea; budget 7417),"second attempt at front-area: pass register in place of the 4/5 skid, lane classes formed again in stages 2 and 3, chunk sizes by groups of three lanes and only the open line's name code and digit count in stage 2, word for later passes from the stage-6 register; 12876 flops (15559); parser unit test and make bench-revised pass at every step; stage 2 harness +106.6 ps with the classes formed in stage 2 (+150.2 ps before); still 2.26 times the budget"

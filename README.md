@@ -122,7 +122,7 @@ r26 (the front model alone).
 | utilization at the floorplan | at most 60% at the fixed outline | 54.5% with the serial front; 84.2% with the revised front (placement refused) | r21; r22 | met for the design; open for the revised front (front-area) |
 | utilization, final | none | 57.9% (cells, taps and macros over the core) | r08, r09, own check | measured |
 | SLVT share | <= 35% of cells | 19.5% (25,084 of 128,544) | r08, r09, own check | met |
-| routing, DRC, LVS | clean | routing: one M2 spacing marker beside context bank 0; DRC and LVS pass (DRC on 95 of 475 windows; macros as abstracts) | r08, r09 sign-off | open: one marker |
+| routing, DRC, LVS | clean | routing: one M2 spacing marker beside context bank 0; DRC and LVS pass (DRC on 95 of 475 windows; macros as abstracts); no marker and no antenna violation after the ECO stage's route of r23 (present netlist, r12's track blockages), before fill and DRC | r08, r09 sign-off; r23 | open: one marker |
 | scan shift, four-state reset, BIST on the final netlist | pass | 32 chains of 13,094 flops, reset, BIST and 13 planted macro faults pass | r08, r09, own checks | met |
 
 The cell count is far above the requirements' estimate of about 48,000. The largest parts are
