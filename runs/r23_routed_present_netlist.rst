@@ -123,6 +123,12 @@ its first pass and 40 in its ninth::
 So the markers of r08 (M2 beside context bank 0) and of this run's routing stage do not remain in
 the ECO stage's layout, with the track blockages of run r12 in place.
 
+.. image:: r23_eco_route.png
+   :width: 600
+
+The ECO stage's routed layout (``flow/picture.tcl`` on ``7_2_eco.odb``, supply nets hidden):
+context banks south centre, descriptor FIFO north-east, payload FIFO south-east.
+
 Not run
 ~~~~~~~
 
