@@ -32,9 +32,7 @@ for {set round 0} {$round < 4} {incr round} {
 }
 set_dont_use $hold_cells
 
-# electrical limits on placement wires; on global routes repair_design went
-# through under a tenth of the 128,247 nets in 13 minutes, so what the routed
-# wires still break is left to the ECO stage after detailed routing
+# electrical limits on placement wires first, then on the global routes below
 repair_design
 detailed_placement
 global_connect
@@ -183,6 +181,74 @@ foreach pass {0 1 2} {
     }
 }
 
+# electrical limits on the global routes. Synthesis buffer trees across the
+# context banks route at three to four times their half-perimeter, so 3,010
+# pins broke the slew limit on the global routes of run r23 where the placement
+# estimate passed them. A repair over every net visited under a tenth of them
+# in 13 minutes, so only the nets with a pin over a limit are open to it and
+# every other net is held untouched
+proc electrical_nets {file} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+    set nets {}
+    set lines 0
+    set fh [open $file]
+    while {[gets $fh line] >= 0} {
+        if {![string match "*(VIOLATED)*" $line]} {
+            continue
+        }
+        incr lines
+        set name [lindex [split [string trim $line]] 0]
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set pin [get_ports -quiet $name]
+        }
+        if {$pin eq ""} {
+            error "electrical report pin $name not found"
+        }
+        dict set nets [sta::sta_to_db_net [get_nets -of_objects $pin]] 1
+    }
+    close $fh
+    set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+        + [sta::max_fanout_violation_count]}]
+    if {$lines != $count} {
+        error "electrical report lists $lines pins against $count violations"
+    }
+    return [dict keys $nets]
+}
+
+foreach pass {0 1 2} {
+    set nets [electrical_nets $reports/electrical_pass$pass.txt]
+    puts [format "route: electrical pass %d, %d slew, %d capacitance and %d fanout violations on %d nets" \
+        $pass [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+        [sta::max_fanout_violation_count] [llength $nets]]
+    if {[llength $nets] == 0 || ($pass > 0 && [llength $nets] >= $open_nets)} {
+        break
+    }
+    set open_nets [llength $nets]
+    set held {}
+    foreach net [$block getNets] {
+        if {![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            dict set held $net 1
+        }
+    }
+    foreach net $nets {
+        if {[dict exists $held $net]} {
+            $net setDoNotTouch 0
+        }
+    }
+    set masters [cell_masters]
+    repair_design -verbose
+    foreach net [dict keys $held] {
+        $net setDoNotTouch 0
+    }
+    global_route -start_incremental
+    legalize_new $masters
+    global_route -end_incremental
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+}
+
 # hold again on the parasitics of the global routes, so that detailed routing
 # takes the new cells; after detailed routing a repair costs a second full
 # route (run r07)
@@ -209,6 +275,9 @@ set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 puts [format "route: global route wns %.1f ps, tns %.1f ps, hold %.1f ps" $setup $tns $hold]
+electrical_nets $reports/electrical_routed.txt
+puts [format "route: %d slew, %d capacitance and %d fanout violations on global routes" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 report_design_area
 
 write_db $build/7_1_global_route.odb
