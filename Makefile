@@ -56,9 +56,7 @@ $(BUILD)/stamps/cts: $(BUILD)/5_place.odb FORCE
 $(BUILD)/stamps/global_route: $(BUILD)/6_cts.odb FORCE
 	$(STAMP) $< flow/global_route.tcl flow/common.tcl $(SDC)
 $(BUILD)/stamps/route: $(BUILD)/7_1_global_route.odb FORCE
-	$(STAMP) $< flow/detail_route.tcl flow/common.tcl $(SDC) -- "$(ROUTE_THREADS)"
-$(BUILD)/stamps/eco: $(BUILD)/7_route.odb FORCE
-	$(STAMP) $< flow/eco.tcl flow/eco_route.tcl flow/common.tcl $(SDC) -- "$(ROUTE_THREADS)"
+	$(STAMP) $< flow/detail_route.tcl flow/eco.tcl flow/common.tcl $(SDC) -- "$(ROUTE_THREADS)"
 $(BUILD)/stamps/final: $(BUILD)/7_2_eco.odb FORCE
 	$(STAMP) $< flow/final.tcl flow/common.tcl
 $(BUILD)/stamps/views: $(BUILD)/8_final.odb FORCE
@@ -191,14 +189,13 @@ ROUTE_THREADS := 12
 route: $(BUILD)/7_route.odb
 $(BUILD)/7_route.odb: $(BUILD)/stamps/route
 	openroad -exit -no_init -threads $(ROUTE_THREADS) flow/detail_route.tcl > $(BUILD)/logs/route.log 2>&1 || (tail -20 $(BUILD)/logs/route.log; exit 1)
-	grep "^route:\|DRT-0198\|Design area" $(BUILD)/logs/route.log
+	grep "^route:\|^eco:\|DRT-0198\|Design area" $(BUILD)/logs/route.log
 
-# hold and electrical repair on the routed wires, then the changed nets routed again
+# hold and electrical repair on the routed wires, then the changed nets routed
+# again, in the routing stage's session
 eco: $(BUILD)/7_2_eco.odb
-$(BUILD)/7_2_eco.odb: $(BUILD)/stamps/eco
-	$(OPENROAD) flow/eco.tcl > $(BUILD)/logs/eco.log 2>&1 || (tail -20 $(BUILD)/logs/eco.log; exit 1)
-	openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco_route.tcl > $(BUILD)/logs/eco_route.log 2>&1 || (tail -20 $(BUILD)/logs/eco_route.log; exit 1)
-	grep "^eco:" $(BUILD)/logs/eco.log $(BUILD)/logs/eco_route.log
+$(BUILD)/7_2_eco.odb: $(BUILD)/7_route.odb
+	test -s $@
 
 final: $(BUILD)/8_final.odb
 $(BUILD)/8_final.odb: $(BUILD)/stamps/final

@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_views SS
+read_views {SS FF}
 read_db $build/7_1_global_route.odb
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
@@ -37,3 +37,7 @@ if {![design_is_routed]} {
 report_design_area
 
 write_db $build/7_route.odb
+
+# the ECO stage runs in this session, since the router routes incrementally
+# only from the routes that it holds; a full route again took 1 h 44 min (run r23)
+source flow/eco.tcl

@@ -1,8 +1,3 @@
-source flow/common.tcl
-read_views {SS FF}
-read_db $build/7_route.odb
-set ::clock_tree_built 1
-read_sdc constraints/flow.sdc
 set_layer_parasitics
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* SDFL*}
 set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
@@ -31,6 +26,10 @@ proc figures {label} {
 }
 set hold [figures "routed"]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_before.txt
+
+# the router keeps its routes in memory, so that after the repair it routes
+# only the nets that the repair and the legalizer changed
+global_route -start_incremental
 
 # every cell as routed, so that only new and resized cells move afterwards
 set before {}
@@ -82,5 +81,19 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 global_connect
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
-write_db $build/7_2_eco_placed.odb
+detailed_route \
+    -output_drc $reports/drc.rpt \
+    -drc_report_iter_step 5 \
+    -droute_end_iter 10 \
+    -verbose 1
+
+set antennas [check_antennas -report_file $reports/antenna.txt]
+puts "eco: $antennas antenna violations after detailed route"
+if {![design_is_routed]} {
+    error "unrouted nets remain"
+}
+report_design_area
+
+write_db $build/7_2_eco.odb
