@@ -364,13 +364,12 @@ corners:
   to -54 ps with 812 cells).
 - After detailed routing, the ECO stage (``flow/eco.tcl``) extracts the routed wires with
   the kit's rules, repairs slew and capacitance with ``repair_design`` and the hold misses
-  that remain with a margin of 5 ps, and legalizes only the new and resized cells. The
-  placement estimate puts less load on long nets of small drivers than extraction does, so
-  about a thousand nets that met the slew limit before routing broke it after (run r08).
-  The design is then routed again from a new global route in a session of its own
-  (``flow/eco_route.tcl``). An incremental global route from the routed database was still
-  in maze routing after 33 minutes, where a full one takes 10, and the detailed router on
-  a routed database assigns tracks to every net again in any case (runs r07 and r08).
+  that remain with a margin of 5 ps, and legalizes only the new and resized cells. It runs
+  in the routing stage's session, because the detailed router routes incrementally only
+  from the routes that it holds in memory: the global router takes the changed nets
+  incrementally and the detailed router then routes those nets alone. In a session of its
+  own on the routed database, the router's first pass ran as slowly as a full route, so
+  until run r27 the ECO stage routed the whole design again (1 h 44 min in run r23).
 
 Constraints by mode
 -------------------
@@ -436,11 +435,16 @@ mesh. Global routing stops the flow on any overflow. It takes a layer adjustment
 M2 to M7, below the placement estimate's 0.25, because at 0.25 the overflow along the west
 side of the context banks did not clear, with under half of all tracks in use (run r05).
 The global routes are then used to repair electrical limits, and the moved cells are
-legalized and their nets routed again incrementally.
+legalized and their nets routed again incrementally. Synthesis buffer trees that cross the
+context banks route at three to four times their half-perimeter, so on the global routes of
+run r23 3,010 pins broke the slew limit that the placement estimate had passed. A repair
+over every net on global-route parasitics visited under a tenth of the nets in 13 minutes,
+so only the nets with a pin over a limit are opened to ``repair_design`` and every other
+net is marked untouched, in up to three passes (2 minutes in run r23's database).
 
 Detailed routing runs on 12 threads and stops after ten passes, so that its database is
 always saved in a known time. Markers left after the last pass are written to the marker
-report, and the ECO stage routes again. The first detailed route of run r07 took 2 h 20 min
+report, and the ECO stage's incremental route takes them up again. The first detailed route of run r07 took 2 h 20 min
 for twelve passes on 8 threads and peaked at 45 GB.
 
 ASAP7 has no antenna rules and no diode cell, so the antenna check after global and after
@@ -509,7 +513,9 @@ early           ``signoff``                sign-off's early checks on the placed
 ci-flow                                    synth to timing, early and check-floorplan
 cts             ``flow/cts.tcl``           clock tree, setup and hold repair, trunk rule
 global_route    ``flow/global_route.tcl``  global routing, repair, antenna check
-route           ``flow/detail_route.tcl``  detailed routing on M1 to M7
+route           ``flow/detail_route.tcl``  detailed routing on M1 to M7, then in the same
+                ``flow/eco.tcl``           session repair on the extracted wires and an
+                                           incremental route of the changed nets (eco)
 final           ``flow/final.tcl``         fillers, supply check, final database and DEF
 gds             KLayout                    layout merged with the kit's cells
 views           ``flow/views.tcl``,        hand-off views
