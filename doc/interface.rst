@@ -6,8 +6,11 @@ payload output, field descriptors leave on a descriptor output, and a neighbouri
 512-bit result bus passes through two of the slice's pipeline stages. The datapath and the
 pass-through bus run on ``core_clk``. Control and status registers sit on an AHB-Lite slave port
 on ``fabric_clk``, and every register that the parser uses lives in the core domain behind a
-handshake. This document gives what is seen at the ports and registers, which is all that a
-testbench needs.
+handshake. This document specifies what is seen at the ports and registers.
+
+In the port tables, the reset column gives the value of an output while the reset of its domain
+acts. An output marked "not reset" keeps its value through a reset and is unknown after power-up
+until it is first loaded.
 
 Clocks and resets
 -----------------
@@ -37,8 +40,7 @@ itself is cleared by the first core edge of the reset.
 
 Reset timing is given in rising edges of the clock named. For a reset pin and a clock, edge A is
 the first rising edge at which the pin is sampled low, and edge R the first at which it is
-sampled high again. Logic that sees the reset through two synchronizer stages treats edges A+2
-to R+1 as reset edges. A reset edge is one at which a register takes its reset value.
+sampled high again. A reset edge is one at which a register takes its reset value.
 
 ============================= ============ ================ =================================
 Reset as seen by              Clock        Reset edges      Use
@@ -53,11 +55,17 @@ core handshake                core_clk     A+2 to R+1       fabric reset seen in
                                                             domain
 ============================= ============ ================ =================================
 
+While ``test_mode`` is 1 the synchronizers are bypassed, and every row above has the reset edges
+A to R-1.
+
 A core reset alone does the following:
 
 * ``s_axis_tready``, ``m_axis_data_tvalid`` and ``m_axis_desc_tvalid`` are low from the moment
-  ``core_rst_n`` falls until the datapath leaves reset.
+  ``core_rst_n`` falls. The first word can be accepted at edge R+3.
+* Every word and descriptor inside the slice is discarded, including a beat that was on offer
+  at an output and not yet taken. Every flow returns to its idle state.
 * CTRL returns to its reset value and every counter to 0.
+* A memory BIST run stops, and ``bist_done`` and ``bist_fail`` fall.
 * An AHB access to a core-domain register is answered with ERROR (see AHB-Lite port). Other
   registers stay readable, and ``STATUS.CORE_RESET`` reads 1.
 * The pass-through bus keeps running (see Pass-through bus).
@@ -65,30 +73,30 @@ A core reset alone does the following:
 A fabric reset alone does the following:
 
 * The AHB slave answers every access with ERROR, as described under AHB-Lite port.
-* CTRL, the counters and the datapath are not affected. The parser keeps running on its last CTRL
-  value and the counters keep counting.
+* CTRL, the counters, the datapath and the memory BIST are not affected. The parser keeps
+  running on its last CTRL value and the counters keep counting.
 * A CTRL write or counter clear whose access ends with ERROR because of the reset may or may not
   have taken effect. Software reads the register again after the reset to find out.
 
 AHB-Lite port
 -------------
 
-=============== ========= =================================================================
-Port            Direction Description
-=============== ========= =================================================================
-ahb_hsel        in        slave select
-ahb_haddr       in        byte address, 12 bits
-ahb_htrans      in        transfer type, only bit 1 (NONSEQ or SEQ) is decoded
-ahb_hwrite      in        write
-ahb_hsize       in        transfer size, must be 3'b010
-ahb_hburst      in        burst type, not used (every beat is a single transfer)
-ahb_hprot       in        protection, not used
-ahb_hwdata      in        write data, 32 bits
-ahb_hready      in        transfer done on the bus, from the interconnect
-ahb_hreadyout   out       slave ready, registered
-ahb_hresp       out       ERROR when high, registered
-ahb_hrdata      out       read data, 32 bits, registered
-=============== ========= =================================================================
+=============== ========= =========== ==========================================================
+Port            Direction Reset       Description
+=============== ========= =========== ==========================================================
+ahb_hsel        in                    slave select
+ahb_haddr       in                    byte address, 12 bits
+ahb_htrans      in                    transfer type, only bit 1 (NONSEQ or SEQ) is decoded
+ahb_hwrite      in                    write
+ahb_hsize       in                    transfer size, must be 3'b010
+ahb_hburst      in                    burst type, not used (every beat is a single transfer)
+ahb_hprot       in                    protection, not used
+ahb_hwdata      in                    write data, 32 bits, of which bit 0 is used
+ahb_hready      in                    transfer done on the bus, from the interconnect
+ahb_hreadyout   out       not reset   slave ready, registered
+ahb_hresp       out       not reset   ERROR when high, registered
+ahb_hrdata      out       0 (fabric)  read data, 32 bits, registered
+=============== ========= =========== ==========================================================
 
 An address phase is taken at a rising edge of ``fabric_clk`` at which ``ahb_hsel``,
 ``ahb_htrans[1]`` and ``ahb_hready`` are high. Registers in the fabric domain (ID, STATUS,
@@ -109,14 +117,19 @@ both high. An access is answered with ERROR in these cases:
 * Its address phase falls on a reset edge of the fabric reset as seen by the AHB slave, or it is
   still waiting for the core at such an edge. This includes the two edges after ``fabric_rst_n``
   is sampled high (R and R+1), when the bus master may already be running. The first access
-  answered normally is one whose address phase is at edge R+2.
+  answered normally is one whose address phase is at edge R+2, or at edge R in test mode.
 
 An access whose address phase falls at edge A or A+1 of a reset is handled normally until one of
 the cases above applies to it.
 
-``ahb_hreadyout`` and ``ahb_hresp`` are never cleared by a reset. They settle during a fabric
-reset as long as the master keeps ``ahb_htrans`` at IDLE or ``ahb_hsel`` low for at least two
-edges of the reset. ``ahb_hrdata`` is cleared to 0 at every reset edge of the fabric reset.
+``ahb_hreadyout`` and ``ahb_hresp`` are never cleared by a reset, so an access that meets a
+reset still receives both error cycles. During a fabric reset both outputs reach their idle
+values (``ahb_hreadyout`` 1, ``ahb_hresp`` 0) after two consecutive reset edges, from A+3 on, at
+which no address phase is offered, so the master must keep ``ahb_htrans`` at IDLE or
+``ahb_hsel`` low for three edges of the reset to be sure of them. An access waiting for the core
+at edge A+2 of a fabric reset, for example, reads ``ahb_hreadyout`` 0 and ``ahb_hresp`` 1 after
+A+2, both 1 after A+3 and the idle values after A+4. ``ahb_hrdata`` is cleared to 0 at every
+reset edge of the fabric reset.
 
 Registers
 ---------
@@ -143,35 +156,38 @@ Address Name           Access Reset        Domain Description
 ======= ============== ====== ============ ====== ===============================================
 
 The core-domain registers for the rules of AHB-Lite port are CTRL, the five counters and
-COUNTER_CLEAR. A write to a counter address, and a write to COUNTER_CLEAR with bit 0 low, still
-takes the handshake and changes nothing. COUNTER_CLEAR reads 0 through the handshake. BIST_FAIL
-is read without a handshake (see Test ports), so it stays readable during a core reset.
+COUNTER_CLEAR. A write to ID, STATUS or BIST_FAIL is ignored and answered OKAY with no wait
+state. A write to a counter address, and a write to COUNTER_CLEAR with bit 0 low, still takes
+the handshake, changes nothing and is answered OKAY. COUNTER_CLEAR reads 0 through the
+handshake. BIST_FAIL is read without a handshake (see Test ports), so it stays readable during
+a core reset.
 
 CTRL
 
 === ======= ===== ===============================================================================
 Bit Name    Reset Description
 === ======= ===== ===============================================================================
-0   ENABLE  1     when 0, the slice stops accepting input words (``s_axis_tready`` low); words
-                  and descriptors already inside still drain to the outputs
+0   ENABLE  1     when 0, the slice stops accepting input words (``s_axis_tready`` low), and
+                  words and descriptors already inside still drain to the outputs
 === ======= ===== ===============================================================================
 
 STATUS
 
-====== ============ ==================================================================================
-Bits   Name         Description
-====== ============ ==================================================================================
-0      CORE_RESET   1 while the core reset is seen in the fabric domain (reset edges A+2 to R+1)
-1      BIST_DONE    the memory BIST has finished (``bist_done`` seen in the fabric domain)
-2      BIST_FAIL    ``bist_fail`` of the finished BIST, 0 while BIST_DONE is 0
-11:8   DESC_SLOTS   descriptor slots per beat, the value of the parameter
-====== ============ ==================================================================================
+====== ============ =========== ===================================================================
+Bits   Name         Reset       Description
+====== ============ =========== ===================================================================
+0      CORE_RESET   0           1 while the core reset is seen in the fabric domain (reset edges
+                                A+2 to R+1)
+1      BIST_DONE    0           the memory BIST has finished (``bist_done`` seen in the fabric
+                                domain)
+2      BIST_FAIL    0           ``bist_fail`` of the finished BIST, 0 while BIST_DONE is 0
+11:8   DESC_SLOTS   DESC_SLOTS  descriptor slots per beat, the value of the parameter
+====== ============ =========== ===================================================================
 
 Counters
 ~~~~~~~~
 
-Each counter is 32 bits and wraps. At every rising edge of ``core_clk`` it adds the events of
-that edge:
+Each counter is 32 bits and wraps. It counts these events at rising edges of ``core_clk``:
 
 =========== ======================================================================================
 Counter     Events at an edge
@@ -181,13 +197,19 @@ DESCRIPTORS the number of descriptor slots in a beat transferred on ``m_axis_des
             ``DESC_SLOTS``
 ERRORS      the number of those slots whose descriptor carries the error flag
 MESSAGES    the number of those slots whose descriptor carries the message-end flag
-STALLS      1 if ``s_axis_tvalid`` is high and ``s_axis_tready`` is low
+STALLS      1 if ``s_axis_tvalid`` is high and ``s_axis_tready`` is low, whatever the reason
+            (CTRL.ENABLE at 0 and BIST mode included)
 =========== ======================================================================================
+
+An event at edge e enters its counter at edge e+2, or at edge e+1 for STALLS, because the event
+inputs are registered before the adders. Software sees this only through the rules below.
 
 A read returns a snapshot that the core takes at one ``core_clk`` edge during the access. It
 counts every event at an edge before the address phase, and no event at an edge after the access
 completes. A testbench that presents no event from 4 core cycles before the address phase until
-the access completes reads the exact count since the last clear or core reset.
+the access completes reads the exact count since the last clear or core reset. Each read takes
+its own snapshot, so counters read one after another while traffic runs do not describe one
+instant.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -207,40 +229,58 @@ CTRL write while words arrive                ENABLE changes at one core edge c d
                                              accepted at edge c+1 and none after it.
 Counter read while it counts                 The snapshot rule above.
 Counter clear while it counts                The clear acts at one core edge during the access.
-                                             Events at that edge and later are counted, events
-                                             at earlier edges are lost.
+                                             Events from that edge on are counted, and events
+                                             at earlier edges are lost. Because STALLS takes its
+                                             events one edge sooner, its dividing edge is one
+                                             later than that of the other four counters.
 Counter read after a clear                   Counts only events at edges after the clear's
                                              address phase, and all events at edges after the
                                              clear completed.
 Write to a counter address while it counts   The handshake completes with OKAY and the counter
                                              keeps counting.
-Counter read or clear during a core reset    ERROR, the counters are 0 after the reset.
-Core reset while a counter read waits        ERROR (see AHB-Lite port).
-Fabric reset while a clear waits             ERROR, the clear may or may not have acted.
-BIST start during traffic                    Cannot happen: ``bist_mode`` may change only while
-                                             ``core_rst_n`` is low, which empties the datapath
-                                             (see Test ports). No word is accepted while
-                                             ``bist_mode`` is 1.
-Pass-through beats during a BIST run         The bus runs as in functional mode.
-Register access during a BIST run            Normal. ``STATUS.BIST_DONE`` and BIST_FAIL follow
-                                             ``bist_done`` as Test ports describes.
+Counter read or clear during a core reset    ERROR, and the counters are 0 after the reset.
+Core reset while a CTRL write or counter     ERROR if the AHB slave sees the reset before the
+access is in flight                          acknowledge returns, else OKAY. Either way CTRL
+                                             is 1 and the counters are 0 after the reset, and
+                                             the core never acts on the request after it.
+Fabric reset while a CTRL write or clear is  ERROR if the AHB slave sees the reset before the
+in flight                                    acknowledge returns, else OKAY. After an ERROR the
+                                             write or clear may or may not have acted, except
+                                             that an access whose request had not left the
+                                             fabric domain by edge A+2 is never acted on.
 Core and fabric reset together               Each acts as it does alone, whatever their order.
                                              An access ends with ERROR while either reset
                                              applies to it under the rules of AHB-Lite port,
                                              and no handshake state survives either reset.
+BIST start during traffic                    Not possible, because ``bist_mode`` may change only
+                                             while ``core_rst_n`` is low, which empties the
+                                             datapath (see Test ports). No word is accepted
+                                             while ``bist_mode`` is 1.
+``bist_start`` rising during a BIST run      The run starts again from its first element and
+                                             takes its full length from the new start.
+``bist_start`` high when a core reset ends   A run starts with ``bist_mode`` at 1, as if
+                                             ``bist_start`` had risen (Test ports).
+Core reset during a BIST run                 The run stops with ``bist_done`` and ``bist_fail``
+                                             low, and ``STATUS.BIST_DONE`` falls.
+Fabric reset during a BIST run               The run continues, and ``STATUS.BIST_DONE``
+                                             follows ``bist_done`` again after the reset.
+Register access during a BIST run            Normal. ``STATUS.BIST_DONE`` and BIST_FAIL follow
+                                             ``bist_done`` as Test ports describes.
+Pass-through beats during a reset or a BIST  The bus runs as in functional mode.
+run
 ============================================ ===================================================
 
 Pass-through bus
 ----------------
 
-=============== ========= ===================================================================
-Port            Direction Description
-=============== ========= ===================================================================
-pt_in_data      in        result bus data, 512 bits
-pt_in_valid     in        result bus valid
-pt_out_data     out       ``pt_in_data`` two core cycles later, when valid
-pt_out_valid    out       ``pt_in_valid`` two core cycles later
-=============== ========= ===================================================================
+=============== ========= =========== ==========================================================
+Port            Direction Reset       Description
+=============== ========= =========== ==========================================================
+pt_in_data      in                    result bus data, 512 bits
+pt_in_valid     in                    result bus valid
+pt_out_data     out       not reset   ``pt_in_data`` two core cycles later, when valid
+pt_out_valid    out       not reset   ``pt_in_valid`` two core cycles later
+=============== ========= =========== ==========================================================
 
 The bus passes through two ``core_clk`` register stages. ``pt_out_valid`` after edge k+1 equals
 ``pt_in_valid`` at edge k in every cycle, and when it is high, ``pt_out_data`` equals
@@ -255,88 +295,131 @@ The data registers of a stage load only in a cycle in which that stage's valid i
 Test ports
 ----------
 
-=============== ========= ===================================================================
-Port            Direction Description
-=============== ========= ===================================================================
-test_mode       in        1 in scan shift; 0 in functional and BIST modes
-scan_en         in        scan enable, opens every clock gate
-scan_in         in        scan chain inputs, 32 bits, chain i from bit i
-scan_out        out       scan chain outputs, 32 bits, tied low in the RTL and driven by the
-                          chains that the layout stitches
-bist_mode       in        memory BIST mode, static
-bist_start      in        starts the memory BIST
-bist_done       out       the memory BIST has finished
-bist_fail       out       the memory BIST found an error
-=============== ========= ===================================================================
+=============== ========= =========== ==========================================================
+Port            Direction Reset       Description
+=============== ========= =========== ==========================================================
+test_mode       in                    1 in scan shift, 0 in functional and BIST modes
+scan_en         in                    scan enable, opens every clock gate
+scan_in         in                    scan chain inputs, 32 bits, chain i from bit i
+scan_out        out       0 in RTL    scan chain outputs, 32 bits, tied low in the RTL and
+                                      driven by the chains that the layout stitches
+bist_mode       in                    memory BIST mode, static
+bist_start      in                    starts the memory BIST, sampled on ``core_clk``
+bist_done       out       0 (core)    the memory BIST has finished
+bist_fail       out       0 (core)    the memory BIST found an error
+=============== ========= =========== ==========================================================
 
 While ``test_mode`` is 1, every synchronized reset follows its reset pin directly, so both resets
 are controlled from the pins during scan. The two flops of the datapath reset synchronizer have
 an asynchronous set or reset and are not on a scan chain.
 
-``bist_mode`` may change only while ``core_rst_n`` is low. ``bist_start`` is acted on only while
-``bist_mode`` is 1. A rising edge of ``bist_start`` starts a run and clears ``bist_done`` and
-``bist_fail`` within 3 ``core_clk`` cycles. A run takes exactly 5,125 core cycles, counted from
-the first ``core_clk`` edge that samples ``bist_start`` high to the first edge at which
-``bist_done`` is seen high. The slice reads the BIST result on ``core_clk`` at the rising edge
-of ``bist_done``, and it is held until the next rising edge. ``STATUS`` and ``BIST_FAIL`` show it
-within 4 ``fabric_clk`` cycles after ``bist_done`` rises, and read 0 within 4 cycles after it
-falls. A core reset clears ``STATUS.BIST_DONE`` and
-leaves the held fail bits for the next BIST run to replace. Bit i of ``BIST_FAIL`` is the fail
-flag of macro i in the memory BIST's order, given with the memories.
+``bist_mode`` may change only while ``core_rst_n`` is low. ``bist_start`` is sampled by a single
+``core_clk`` register, not a synchronizer, so it must be driven from ``core_clk`` within its
+input budget. A run starts when ``bist_mode`` is 1 and an edge e samples ``bist_start`` high
+after an edge that sampled it low. The core reset clears that sample, so a ``bist_start`` held
+high through the end of a core reset starts a run at edge e = R+2 of the datapath reset. A start
+during a run begins it again. ``bist_done`` and ``bist_fail`` are low after edge e+1, and
+``bist_done`` is high after edge e+5124, so a run takes exactly 5,125 core cycles counted from
+edge e to the first edge at which ``bist_done`` is seen high. ``bist_fail`` rises during the
+run at the first mismatch. Both outputs then hold until the next start or core reset.
+
+``STATUS`` and ``BIST_FAIL`` show the result of a run within 4 ``fabric_clk`` cycles after
+``bist_done`` rises, and read 0 within 4 cycles after it falls. A core reset clears
+``STATUS.BIST_DONE`` and leaves the held fail bits for the next BIST run to replace. Bit i of
+``BIST_FAIL`` is the fail flag of macro i in the memory BIST's order: bits 0 and 1 the low and
+high halves of context bank 0, bits 2 and 3 those of bank 1, bits 4 to 7 the payload FIFO
+quarters 0 to 3, and bits 8 to 12 the descriptor FIFO slots 0 to 4.
 
 Stream input
 ------------
 
-=============== ========= ====================================================================
-Port            Direction Description
-=============== ========= ====================================================================
-s_axis_tdata    in        256 bits, lane i in bits 8i+7:8i
-s_axis_tkeep    in        32 bits; the valid lanes are 0 to n-1, n the count of ones from bit 0
-s_axis_tlast    in        the word ends the flow's connection
-s_axis_tuser    in        flow ID, 9 bits
-s_axis_tvalid   in        a word is offered
-s_axis_tready   out       registered, ANDed with ``core_rst_n``
-=============== ========= ====================================================================
+=============== ========= =========== ===========================================================
+Port            Direction Reset       Description
+=============== ========= =========== ===========================================================
+s_axis_tdata    in                    256 bits, lane i in bits 8i+7:8i
+s_axis_tkeep    in                    32 bits, valid lanes 0 to n-1 where n is the count of ones
+                                      from bit 0
+s_axis_tlast    in                    the word ends the flow's connection
+s_axis_tuser    in                    flow ID, 9 bits
+s_axis_tvalid   in                    a word is offered
+s_axis_tready   out       0 (core)    registered, ANDed with ``core_rst_n``
+=============== ========= =========== ===========================================================
 
 A word is accepted at a rising edge of ``core_clk`` where ``s_axis_tvalid`` and
-``s_axis_tready`` are both high. ``s_axis_tready`` is low while CTRL.ENABLE is 0, while
-``bist_mode`` is high, from the moment ``core_rst_n`` falls until the datapath leaves reset, and
-while the payload FIFO has no room for the words already in flight. Bits of ``s_axis_tkeep``
-above its first zero are ignored. How the bytes of a flow are parsed, and what ``tlast`` does to
-the flow's state, is specified in *l7p_slice specification*, sections Stream input and Parsing.
+``s_axis_tready`` are both high. ``s_axis_tready`` is low in these cases:
+
+* while CTRL.ENABLE is 0 or ``bist_mode`` is 1
+* from the moment ``core_rst_n`` falls to edge R+2 of the datapath reset
+* while the input buffer of stage 0 is full, because the pipeline holds for an event of the
+  throughput rule or for a nearly full descriptor FIFO
+* while the payload FIFO has fewer than six free entries for the words already in flight
+
+Apart from the reset gate, ``s_axis_tready`` is a register and follows each condition one edge
+late, which the two-entry input buffer absorbs. Bits of ``s_axis_tkeep`` above its first zero
+are ignored. How the bytes of a flow are parsed, and what ``tlast`` does to the flow's state, is
+specified in *l7p_slice specification*, sections Stream input and Parsing.
 
 Payload output
 --------------
 
-=================== ========= ================================================================
-Port                Direction Description
-=================== ========= ================================================================
-m_axis_data_tdata   out       the accepted word's bytes, unchanged
-m_axis_data_tkeep   out       n ones from bit 0, n the word's valid lane count
-m_axis_data_tlast   out       the word's ``s_axis_tlast``
-m_axis_data_tuser   out       the word's flow ID
-m_axis_data_tvalid  out       registered, ANDed with ``core_rst_n``
-m_axis_data_tready  in        the receiver takes the beat
-=================== ========= ================================================================
+=================== ========= =========== =======================================================
+Port                Direction Reset       Description
+=================== ========= =========== =======================================================
+m_axis_data_tdata   out       not reset   the accepted word's bytes, unchanged
+m_axis_data_tkeep   out       not reset   n ones from bit 0, n the word's valid lane count
+m_axis_data_tlast   out       not reset   the word's ``s_axis_tlast``
+m_axis_data_tuser   out       not reset   the word's flow ID
+m_axis_data_tvalid  out       0 (core)    registered, ANDed with ``core_rst_n``
+m_axis_data_tready  in                    the receiver takes the beat
+=================== ========= =========== =======================================================
 
 Every accepted word leaves once, in input order, including words with no valid lane. The payload
-FIFO holds 64 words.
+FIFO holds 64 words. A beat on offer holds its value until it is taken, unless a core reset
+withdraws it.
 
 Descriptor output
 -----------------
 
-=================== ========= ================================================================
-Port                Direction Description
-=================== ========= ================================================================
-m_axis_desc_tdata   out       ``DESC_SLOTS`` descriptors of 64 bits, slot k in bits 64k+63:64k
-m_axis_desc_tkeep   out       eight ones for each valid slot, valid slots from slot 0 up
-m_axis_desc_tlast   out       a slot holds a descriptor with MSG_END, ERR or CONN_END
-m_axis_desc_tuser   out       the flow ID of the word whose descriptors the beat holds
-m_axis_desc_tvalid  out       registered, ANDed with ``core_rst_n``
-m_axis_desc_tready  in        the receiver takes the beat
-=================== ========= ================================================================
+=================== ========= =========== =======================================================
+Port                Direction Reset       Description
+=================== ========= =========== =======================================================
+m_axis_desc_tdata   out       not reset   ``DESC_SLOTS`` descriptors of 64 bits, slot k in bits
+                                          64k+63:64k
+m_axis_desc_tkeep   out       not reset   eight ones for each valid slot, valid slots from slot
+                                          0 up
+m_axis_desc_tlast   out       not reset   a slot holds a descriptor with MSG_END, ERR or
+                                          CONN_END
+m_axis_desc_tuser   out       not reset   the flow ID of the word whose descriptors the beat
+                                          holds
+m_axis_desc_tvalid  out       0 (core)    registered, ANDed with ``core_rst_n``
+m_axis_desc_tready  in                    the receiver takes the beat
+=================== ========= =========== =======================================================
 
 The descriptor format, the order of descriptors and the rules for splitting them into beats are
 in *l7p_slice specification*, section Descriptors. The descriptor FIFO holds 128 beats. A word
 entering an idle pipeline has its first descriptor valid after at most 11 edges of
-``core_clk`` (section Throughput and latency).
+``core_clk`` (section Throughput and latency). A beat on offer holds its value until it is
+taken, unless a core reset withdraws it.
+
+Limitations
+-----------
+
+These behaviours of the RTL differ from what a user may expect. None of them is a fault under
+the rules above.
+
+- A ``bist_start`` that is high when a core reset ends starts a BIST run if ``bist_mode`` is 1,
+  without a rising edge at the pin. A tester that leaves ``bist_start`` high from an earlier run
+  must take it low before releasing the core reset.
+- ``bist_start`` is sampled by one register on ``core_clk``, so an asynchronous source needs a
+  synchronizer outside the slice.
+- ``bist_mode`` may change only while the core reset is asserted. The RTL does not enforce this,
+  and a change outside a reset corrupts the words in the FIFOs.
+- ``ahb_hreadyout`` and ``ahb_hresp`` have no reset. After power-up they are unknown until the
+  fabric reset has had three edges without an address phase.
+- The five counters are read one at a time, each with its own snapshot, and the slice has no
+  command that freezes them together.
+- STALLS counts the cycles in which the input is refused for CTRL.ENABLE at 0 or for BIST mode,
+  as well as those of back pressure.
+- The reset gate of the three handshake outputs is timed against the port budgets, and at
+  sign-off of run r09 it missed its output budget (see *l7p_slice integration*, Known
+  limitations and open items).
