@@ -210,31 +210,59 @@ carries most of the drop. Sign-off's ir check has not yet run on this grid.
 Power virus
 -----------
 
-The testbench run ``+test=virus`` is the workload for power and static drop. Every word has
-all 32 lanes valid and is filled with header lines. Each word starts five lines, and its fifth
-line runs on into the flow's next word. A line is a name of one to eight letters, digits,
-``-`` or ``_``, a colon, a value drawn from white space, punctuation, digits and letters, and
-CRLF. A flow's first word opens with a 15-byte status line. So every word emits exactly
-``DESC_SLOTS`` descriptors, and no word holds counted bytes.
+The testbench run ``+test=virus`` is the workload for power and static drop. Every word has all
+32 lanes valid, no ``tlast``, and is filled with header lines. A line is a name of one to eight
+characters from ``a`` to ``z``, ``0`` to ``9``, ``-`` and ``_``, a colon, a value of white space,
+``:;,=-/``, digits and the letters ``a`` to ``f`` and ``X`` to ``Z``, and CRLF. Each word
+starts five lines. The first four
+take 4 to 19 bytes, and the fifth reaches lane 31 and carries on into the flow's next word,
+unless its LF falls exactly on lane 31. A flow's first word opens with a 15-byte status line
+(``HTTP/1.1 200`` with an empty reason). Names are too short to be Content-Length or
+Transfer-Encoding, and no flow reaches an empty line, so no word holds counted bytes, and every
+word emits exactly ``DESC_SLOTS`` descriptors, one at the first byte of each of its five lines.
 
-Words alternate between 64 flows of even ID and 64 flows of odd ID, so the flow switches at
-every word and the banks alternate. A flow comes back after 128 words, long after it has left
-the state cache, so every switch misses the cache, and in each cycle one bank is read and the
-other written. The pass-through bus carries a valid beat in every cycle, and in each beat
-exactly half of the 512 data bits toggle: bit i of the upper half toggles where bit i of the
-lower half does not, chosen at random.
+Words alternate between 64 flows of even ID and 64 flows of odd ID, drawn at random, so the flow
+switches at every word and the banks alternate. A flow comes back after 128 words, long after
+it has left the state cache, so every switch misses the cache, and in each cycle one bank is read
+and the other written, which keeps all four context macros busy. The bench fails the run if a
+flow comes back within 9 cycles, where it could still hit the cache. The pass-through bus
+carries a valid beat in every cycle of the run, and in each beat exactly 256 of the 512 data bits
+toggle, because bit i of the upper half toggles where bit i of the lower half does not, chosen
+at random.
 
 The bench holds both output ready signals low until 32 words are accepted, so that both FIFOs
-fill, and then keeps them high. The measured window covers the 2,048 cycles in which words 256
-to 2,303 are accepted. In every cycle of it the bench checks at the ports that a word is
-accepted, that a payload beat and a descriptor beat with every slot valid leave, and that both
-FIFOs hold at least 14 words, so every macro is read and written in every cycle. The bench
-prints the window's bounds as ``FIGURE virus_start_ns`` and ``FIGURE virus_end_ns``, and
-sign-off's power settings take them as the window over which it counts activity on the final
-netlist.
+fill, and then keeps them high. The measured window covers the 2,048 cycles in which the run's
+words 256 to 2,303 are accepted, counted from 0. Word 0 is a request on flow 511 that the
+start-up's reset leaves behind, so the window starts at the 256th word of the virus itself. In
+every cycle of the window the bench checks these at the ports:
 
-In run r09 the window ran from 278.008 to 2,210.376 ns, and sign-off computed the power below
-at TT on the final netlist with extracted wires.
+- a word is accepted on ``s_axis_``
+- a payload beat leaves, and a descriptor beat with every slot valid leaves
+- at least 14 accepted words are still owed on each output, more than the 13 that fit outside
+  the FIFOs, so each FIFO holds at least one entry and no descriptor entry takes the bypass
+  into the output register
+
+From these the bench infers that every macro is read and written in every cycle. It does not see
+the macro enables, and sign-off adds the stated SRAM power to each macro instance whatever its
+activity, so the per-cycle access of the macros rests on those port checks. The window must hold
+exactly 2,048 cycles, and throughput is measured from the end of the priming to the end of the
+window.
+
+The bench prints the window's bounds as ``FIGURE virus_start_ns``, the time of its first edge,
+and ``FIGURE virus_end_ns``, the time of its last, and sign-off's power settings take them as the
+window over which it counts activity on the final netlist. The bench rounds the core half period
+to even picoseconds, so its core clock runs at 944 ps in place of 943.4 ps, and the window spans
+2,047 periods between those two edges. The run on the present RTL (``make bench``, run r27h)
+printed::
+
+    FIGURE virus_start_ns 278.008
+    FIGURE virus_end_ns 2210.376
+    FIGURE cycles 2513
+    FIGURE lost_cycles 0
+
+These are the bounds that run r09 had. The power below is the latest that sign-off computed from
+the virus, in run r09, at TT on that run's final netlist with extracted wires. No later netlist
+has been through sign-off's power run.
 
 ================================================= ==========
 Part                                              Power (mW)
