@@ -238,9 +238,9 @@ every cycle of the window the bench checks these at the ports:
 
 - a word is accepted on ``s_axis_``
 - a payload beat leaves, and a descriptor beat with every slot valid leaves
-- at least 14 accepted words are still owed on each output, more than the 13 that fit outside
-  the FIFOs, so each FIFO holds at least one entry and no descriptor entry takes the bypass
-  into the output register
+- at least 14 accepted words are still owed on each output, which the bench takes as more than
+  the 13 that fit outside the FIFOs, so each FIFO holds at least one entry and no descriptor
+  entry takes the bypass into the output register
 
 From these the bench infers that every macro is read and written in every cycle. It does not see
 the macro enables, and sign-off adds the stated SRAM power to each macro instance whatever its

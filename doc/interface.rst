@@ -28,15 +28,27 @@ Both clocks must run while either reset is asserted. Each reset must be held low
 12 cycles of ``fabric_clk`` (24 ns). The resets may be asserted and released in any order and at
 any time relative to each other and to either clock.
 
-The minimum length comes from the longest chain that a reset has to clear, which is that of a
-core reset alone. Its copy in the fabric domain takes up to 3 fabric cycles to assert (two
-synchronizer stages and one cycle of metastability). The core clears its acknowledge toggle only
-after it has seen that copy, which takes up to 4 more core cycles, and the cleared toggle then
-needs up to 4 fabric cycles to pass the fabric synchronizer and edge detector. All of this must
-happen before the fabric copy is released, which can be as early as 1 fabric cycle after
-``core_rst_n`` rises. That gives 6 fabric cycles and 4 core cycles, 15.8 ns or 8 fabric cycles,
-and 12 leaves a margin of 4. The same count for a fabric reset alone gives 13.7 ns. The datapath
-itself is cleared by the first core edge of the reset.
+The minimum length covers the handshake of the register port. For a reset of its own domain,
+each side clears its toggle only once it sees the other side's copy of that reset, and only
+while its own reset still acts. For a reset of the other domain it clears the toggle at once.
+Both toggles must be 0 before either synchronizer that was held in reset samples them again.
+Counted with one extra cycle of metastability at every synchronizer, the chains are these:
+
+* A core reset alone. Its copy in the fabric domain is asserted within 3 fabric cycles and
+  clears the request toggle at the next fabric edge. The core sees that copy and clears its
+  acknowledge toggle within 4 more core cycles, 9.8 ns after the fall. Its own reset acts until
+  core edge R+1, at least one core cycle after the pin rises, so the reset must last 8.8 ns.
+* A fabric reset alone. Its copy in the core domain is asserted within 3 core cycles and clears
+  the acknowledge toggle at the next core edge. The fabric sees that copy and clears its request
+  toggle within 4 more fabric cycles, 10.8 ns after the fall. The core's request synchronizer
+  first samples again at core edge R+2, at least 2 core cycles after the pin rises, so the reset
+  must last 8.9 ns.
+
+Every other register takes its reset value within 4 cycles of its clock, and the AHB response
+outputs reach their idle values within 12 ns when no address phase is offered. The 24 ns
+minimum leaves 15 ns over the longest chain. Without metastability, simulation of the register
+port alone in 24 phases per length passes from 5.0 ns for a core reset and from 6.0 ns for a
+fabric reset (run r27h).
 
 Reset timing is given in rising edges of the clock named. For a reset pin and a clock, edge A is
 the first rising edge at which the pin is sampled low, and edge R the first at which it is
