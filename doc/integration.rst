@@ -210,7 +210,7 @@ fabric-clock flops.
 =========== ============ ============ ======== ============ ==================================
 Chains      Clock        Flops each   Inverts  Total flops  Run
 =========== ============ ============ ======== ============ ==================================
-13 of 0-30  core_clk     468          no       6,084        r23, present netlist, as stitched
+13 of 0-30  core_clk     468          no       6,084        r23, present netlist
 18 of 0-30  core_clk     469          yes      8,442        r23
 31          fabric_clk   45           yes      45           r23
 0 and 15    core_clk     420          no       840          r09, final netlist
@@ -219,10 +219,10 @@ other 0-30  core_clk     421          yes      12,209       r09
 =========== ============ ============ ======== ============ ==================================
 
 In run r23 chains 0, 2, 4, 7, 9, 11, 14, 16, 19, 21, 23, 26 and 28 have 468 flops, 14,571 in
-all, and a full load takes 469 shift cycles. Those chains come from the stitching stage's log,
-their inversion from the parity of their length, and they have not been shifted in
-simulation. The chains of run r09 (13,094 flops) were traced on the final database and shifted
-through on the final netlist by the project's final checks.
+all, and a full load takes 469 shift cycles. The chains were traced on the final database that
+the flow wrote after r23's ECO stage, and 100 bits were shifted through each of them on its
+netlist with the testbench of the project's final checks in Icarus (run r27h). The chains of
+run r09 (13,094 flops) were traced and shifted the same way.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -231,8 +231,10 @@ With ``bist_mode`` high, a rising edge of ``bist_start`` runs a March C- test on
 macros at once at core speed, with a solid and then a checkerboard background. ``bist_start``
 is sampled by a single register, so the tester must drive it from ``core_clk`` within its 283 ps
 input budget. The run takes exactly 5,125 core cycles from the first edge that samples
-``bist_start`` high to the first edge at which ``bist_done`` is high (run r09, final checks on
-the netlist, and the testbench on the present RTL). ``bist_fail`` rises at the first error and
+``bist_start`` high to the first edge at which ``bist_done`` is high, on the final netlists of
+runs r09 and r23 (the latter in run r27h) and in the testbench on the present RTL. On r23's
+netlist a stuck cell planted in macro 0 and in macro 12 set BIST_FAIL bits 0 and 12, and the
+other eleven macros' faults were not run there. ``bist_fail`` rises at the first error and
 holds until the next start, and the result is final once ``bist_done`` is high. The AHB
 register BIST_FAIL gives one fail bit per macro, bits 0 to 3 for the context banks, bits 4 to 7
 for the payload FIFO and bits 8 to 12 for the descriptor FIFO. The datapath accepts no word in
@@ -402,8 +404,8 @@ they mean the following.
 - One M2 spacing marker is left beside context bank 0 on r09's layout. The ECO stage's route of
   r23 ended with no marker, and DRC and LVS have not run on it. DRC of r09 ran on 95 of 475
   windows, and DRC and LVS took the macros as their LEF abstracts.
-- The scan chains of the present netlist (run r23) have not been shifted in simulation, and BIST
-  has not run on a netlist later than r09's.
+- The scan shift, four-state reset and BIST simulations passed on r23's final netlist (run
+  r27h), but that netlist has not been through sign-off's gate-level bench or equivalence.
 - Every figure that involves the SRAM macros rests on the kit's typical-only Liberty and the
   stated SRAM power, and is an estimate.
 - A ``bist_start`` held high through the end of a core reset starts a BIST run, and

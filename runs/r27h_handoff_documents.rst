@@ -7,8 +7,8 @@ after stage 5, the clock tree, the grid and the open items, and the interface ha
 again against the register and reset logic. This run reread the RTL and the testbench of
 529cdd6 line by line against *l7p_slice interface*, brought *l7p_slice integration* up to that
 commit, and rewrote the power virus section of *l7p_slice implementation* from the bench's own
-virus run. It ran simulations only: the top-level testbench and three directed cases. No flow
-stage ran.
+virus run. It ran simulations only: the top-level testbench, three directed cases, and the
+scan, reset and BIST simulations of the final checks on r23's netlist. No flow stage ran.
 
 What was read
 ~~~~~~~~~~~~~
@@ -68,6 +68,22 @@ Results
       core reset alone: every length from 5.0 ns to 24.0 ns passes in all 24 phases
     fabric reset alone: every length from 6.0 ns to 24.0 ns passes in all 24 phases
 
+The final database that the flow wrote after r23's ECO stage (``8_final.odb`` of 00:43, after
+the stage's fill and GDS, which the r23 record lists as not run) was copied, its netlist written
+without taps and fillers as ``flow/abstract.tcl`` writes it, and its chains traced with
+``tests/final/chains.tcl`` (openroad on two threads, 1.6 GB). The simulations of
+``tests/final/run.sh`` then ran on that netlist in Icarus::
+
+    chains: 32, 14571 flops
+    scan: 32 chains, 14571 flops, longest 469, 100 bits each
+    PASS scan
+    reset: 4 payload beats and 4 descriptor beats after release
+    PASS reset
+    bist: done 1 after 5125 cycles, bist_fail 0, BIST_FAIL 0x00000000, STATUS 0x00000502
+    PASS bist
+    FAIL bist_fail 1, BIST_FAIL 0x00000001      (fault planted in macro 0, refused as it must be)
+    FAIL bist_fail 1, BIST_FAIL 0x00001000      (fault planted in macro 12)
+
 The ahb_reset_response case was seen to fail when it expected the idle outputs one edge
 earlier. The reset_length case fails below those lengths with a request that the core took
 without a launch or a completion with no access waiting, so its checks see the fault that the
@@ -79,6 +95,7 @@ Figure                                     Before (document)    After (source)
 virus window (ns)                          278.008 to 2,210.376 same, present RTL (r27h)
 virus power (mW)                           101.5 (r09)          101.5 (r09, latest)
 scan chains, flops each                    420 and 421 (r09)    468 and 469 (r23)
+scan, reset and BIST on the netlist        r09 only             r09 and r23
 ``core_rst_n`` pin x (um)                  121.308 (r09)        169.164 (r23)
 core clock insertion at SS (ps)            333.5 to 743.9 (r09) 397.2 to 467.7 (r23)
 longest reset chain (ns)                   15.8                 8.9
@@ -92,5 +109,7 @@ The cases under tests/cases are in no make target, since the Makefile was not ch
 does not run them. The bench has no check on the first edge at which a word is accepted after
 a core reset, on the ``bist_start`` level at the end of a reset, or on the counters' two-edge
 delay, and none was added to it. Its virus run infers the macro accesses from the ports, and
-its rule that 13 words fit outside the FIFOs was not derived again. The present netlist's scan
-chains, BIST and virus power were not simulated, and no view was written.
+its rule that 13 words fit outside the FIFOs was not derived again. On r23's netlist only two of
+the thirteen planted macro faults were run, and the database checks of the final checks
+(utilization, SLVT share, clock tree, clock slew) were not. The virus power of the present
+netlist was not computed, and no view was written.
