@@ -232,9 +232,9 @@ macros at once at core speed, with a solid and then a checkerboard background. `
 is sampled by a single register, so the tester must drive it from ``core_clk`` within its 283 ps
 input budget. The run takes exactly 5,125 core cycles from the first edge that samples
 ``bist_start`` high to the first edge at which ``bist_done`` is high, on the final netlists of
-runs r09 and r23 (the latter in run r27h) and in the testbench on the present RTL. On r23's
-netlist a stuck cell planted in macro 0 and in macro 12 set BIST_FAIL bits 0 and 12, and the
-other eleven macros' faults were not run there. ``bist_fail`` rises at the first error and
+runs r09 and r23 (the latter in run r27h) and in the testbench on the present RTL. On both
+netlists a stuck cell planted in each macro in turn set ``bist_fail`` and that macro's bit of
+BIST_FAIL alone. ``bist_fail`` rises at the first error and
 holds until the next start, and the result is final once ``bist_done`` is high. The AHB
 register BIST_FAIL gives one fail bit per macro, bits 0 to 3 for the context banks, bits 4 to 7
 for the payload FIFO and bits 8 to 12 for the descriptor FIFO. The datapath accepts no word in

@@ -84,6 +84,9 @@ without taps and fillers as ``flow/abstract.tcl`` writes it, and its chains trac
     FAIL bist_fail 1, BIST_FAIL 0x00000001      (fault planted in macro 0, refused as it must be)
     FAIL bist_fail 1, BIST_FAIL 0x00001000      (fault planted in macro 12)
 
+A stuck cell planted in each of macros 1 to 11 was refused the same way, each with its own bit
+of BIST_FAIL alone (0x00000002 to 0x00000800).
+
 The ahb_reset_response case was seen to fail when it expected the idle outputs one edge
 earlier. The reset_length case fails below those lengths with a request that the core took
 without a launch or a completion with no access waiting, so its checks see the fault that the
@@ -109,7 +112,7 @@ The cases under tests/cases are in no make target, since the Makefile was not ch
 does not run them. The bench has no check on the first edge at which a word is accepted after
 a core reset, on the ``bist_start`` level at the end of a reset, or on the counters' two-edge
 delay, and none was added to it. Its virus run infers the macro accesses from the ports, and
-its rule that 13 words fit outside the FIFOs was not derived again. On r23's netlist only two of
-the thirteen planted macro faults were run, and the database checks of the final checks
-(utilization, SLVT share, clock tree, clock slew) were not. The virus power of the present
+its rule that 13 words fit outside the FIFOs was not derived again. On r23's database the
+checks of the final checks that read the layout (utilization, SLVT share, clock tree, clock
+slew) and their planted faults were not run. The virus power of the present
 netlist was not computed, and no view was written.
