@@ -7,7 +7,7 @@ after stage 5, the clock tree, the grid and the open items, and the interface ha
 again against the register and reset logic. This run reread the RTL and the testbench of
 529cdd6 line by line against *l7p_slice interface*, brought *l7p_slice integration* up to that
 commit, and rewrote the power virus section of *l7p_slice implementation* from the bench's own
-virus run. It ran simulations only: the top-level testbench, three directed cases, and the
+virus run. It ran simulations only: the top-level testbench, four directed cases, and the
 scan, reset and BIST simulations of the final checks on r23's netlist. No flow stage ran.
 
 What was read
@@ -65,8 +65,14 @@ Results
     bist_start_level       CASE PASS
     ahb_reset_response     CASE PASS
     reset_length           CASE PASS
+    slice_reset_edges      CASE PASS
       core reset alone: every length from 5.0 ns to 24.0 ns passes in all 24 phases
     fabric reset alone: every length from 6.0 ns to 24.0 ns passes in all 24 phases
+    first word after a core reset accepted at edge R+3
+    bist_start high at the end of the reset: bist_done first seen high at edge R+5127
+
+The first three cases drive one unit, the last the whole slice. A build of the last takes about
+nine minutes on two cores.
 
 The final database that the flow wrote after r23's ECO stage (``8_final.odb`` of 00:43, after
 the stage's fill and GDS, which the r23 record lists as not run) was copied, its netlist written
@@ -109,9 +115,10 @@ Not run or not checked
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The cases under tests/cases are in no make target, since the Makefile was not changed, so CI
-does not run them. The bench has no check on the first edge at which a word is accepted after
-a core reset, on the ``bist_start`` level at the end of a reset, or on the counters' two-edge
-delay, and none was added to it. Its virus run infers the macro accesses from the ports, and
+does not run them. The bench itself has no check on the first edge at which a word is accepted
+after a core reset, on the ``bist_start`` level at the end of a reset, or on the counters'
+two-edge delay. The first two are now covered by the slice case, and the counters' delay only
+through the snapshot rule that the bench does check. Its virus run infers the macro accesses from the ports, and
 its rule that 13 words fit outside the FIFOs was not derived again. On r23's database the
 checks of the final checks that read the layout (utilization, SLVT share, clock tree, clock
 slew) and their planted faults were not run. The virus power of the present

@@ -28,5 +28,6 @@ case_run() {
 case_run bist_start_level rtl/l7p_mbist.sv
 case_run ahb_reset_response rtl/l7p_sync2.sv rtl/l7p_reset_sync.sv rtl/l7p_ahb_slave.sv rtl/l7p_core_regs.sv rtl/l7p_control.sv
 case_run reset_length rtl/l7p_sync2.sv rtl/l7p_reset_sync.sv rtl/l7p_ahb_slave.sv rtl/l7p_core_regs.sv rtl/l7p_control.sv
+case_run slice_reset_edges rtl/l7p_pkg.sv $(ls rtl/*.sv | grep -v l7p_pkg.sv) rtl/macro_models/*.sv
 
 exit $failed
