@@ -395,7 +395,9 @@ they mean the following.
   missed its clock pulse width by 46.8 ps at SS (run r09).
 - On r23's extracted wires 5,059 pins broke the slew limit and 34 the capacitance limit before
   the ECO stage's repair, and 1,374 and 7 after it (r09 at sign-off: 2,887 and 22). The worst
-  are synthesis buffer trees spread across the context bank region.
+  are synthesis buffer trees spread across the context bank region. The global route stage now
+  repairs the nets over a limit on the global routes, which took r23's 3,010 slew and 7
+  capacitance misses there to 67 and 1, and no detailed route has followed yet.
 - The reset-gated valid outputs missed their 420 ps output budget by 458.6 ps at SS (run r09)
   and have not been timed on routed wires since the reset pin moved (Port budgets).
 - Port-register skew reached 154.6 ps against 47.2 ps at SS (run r09).
