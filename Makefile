@@ -252,7 +252,7 @@ FORCE:
 # function checks by sign-off, each run in a folder of its own
 SIGNOFF = signoff run signoff/l7p_slice.toml -j $(THREADS)
 
-.PHONY: bench mutants coverage unit ci signoff
+.PHONY: bench mutants coverage unit cases ci signoff
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
@@ -302,7 +302,11 @@ model:
 	grep "look-ahead formed for another word" $(MODEL_BUILD)/own_ahead.log
 
 # the test command of CI
-ci: bench mutants coverage ci-flow
+# directed cases of the interface's reset, AHB and BIST rules
+cases:
+	sh tests/cases/run.sh
+
+ci: bench mutants coverage cases ci-flow
 
 # the project's own checks on the final layout and netlist
 final-checks: views

@@ -195,7 +195,7 @@ Rumur (Debian package `rumur`) and a C compiler; it is not part of CI.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test: `signoff run --only lock,design,bench`, mutants and coverage, synthesis and the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan target check |
+| `make ci` | the CI test: `signoff run --only lock,design,bench`, mutants and coverage, the directed cases of tests/cases (`make cases`), synthesis and the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan target check |
 | `make unit` | unit testbenches of the RTL blocks; of the revised front's stage 2, first-line summaries, blocks and lane stage, each against the reference word tables or lane walk of tests/unit; of its stage-5 loop on reference tables; and of the revised front joined from its units (`REVISED=units`) |
 | `make harness`, `make harness-extract` | the revised front's stage-5 loop, stage 2, stages 3 and 4 (first-line summaries and blocks) and lane stage, and the extractor, each placed alone at SS with scan flops, clock gates and 5% OCV |
 | `make bench-revised` | the top-level testbench's 11 runs on the slice with the revised front (tests/unit/front_units.sv and the units under tests/harness) in place of the design's parser |
