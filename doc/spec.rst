@@ -357,9 +357,11 @@ Stages 1 to 6 give, for every lane of a word, the parser state after its byte an
 event at it, exactly as the machine of Parsing does. Only stage 5 depends on the flow's previous
 word. It holds three one-cycle loops on the few values that the flow's next word needs and
 selects everything else from tables that stages 1 to 4 compute from the word alone. Stage 6 then
-selects the per-lane results by the registered start of the pass. The loops, from their registers
-through the same-flow bypass, the first-line logic, the fork and both selects back to the
-registers, have a budget of 600 ps of the 943.4 ps period at SS with OCV and uncertainty.
+selects the per-lane results by the registered start of the pass. A word takes one pass of stage
+5, and one more for most counted regions that end in it (Passes after a region end). The loops,
+from their registers through the same-flow bypass, the first-line logic, the fork and both
+selects back to the registers, have a budget of 600 ps of the 943.4 ps period at SS with OCV and
+uncertainty.
 
 Control value
 ~~~~~~~~~~~~~
@@ -484,6 +486,23 @@ tail             the kind of the line open at the word's end, which selects its 
                  and the type of a line left pending from a small table of the word
 ================ ==================================================================================
 
+The table's parts and their widths before synthesis removes constant bits:
+
+============================================================= ======== =====
+Part                                                          Entries  Bits
+============================================================= ======== =====
+next value and first error of an open first line, per control 26       156
+first-line summaries, per carried name, digit and start code  77       430
+first-line digits, rooms and fits                                      200
+first-block outcomes, per anchor and first-block kind         16       548
+restart outcomes, per lane and restart state                  64       2,112
+region values                                                 14       672
+line tails                                                    4        36
+============================================================= ======== =====
+
+Only the first row is held per control value. The restart outcomes are half the table, and they
+are needed twice (Passes after a region end), so the table's width is set by them.
+
 The first block's own facts are whether it ends with an empty line of section HEADERS or
 TRAILERS, the chunked and Content-Length bits that its lines set before that empty line, whether
 it holds a Content-Length line, and whether it holds two.
@@ -500,7 +519,16 @@ Stage 5 loops
 The loop registers hold the state of the flow whose word is in stage 5. When a word enters stage
 5 they take the pieces that stage 4 looked up, unless the word is of the same flow as the last
 word through stage 5, in which case they keep that word's final state. So the same-flow bypass is
-a select at the registers' inputs, made from registers.
+a select at the registers' inputs, made from registers. The bypass compares the entering word's
+flow ID with the flow ID of the word in stage 5, which during a later pass is the stage-6
+register's (Passes after a region end).
+
+Every pass writes the header and length pieces of its end state to the flow's cache entry. The
+write enable is therefore the pass itself, from registers, and never the loop's decision whether
+another pass follows. A later pass overwrites the earlier write. No word starts from an
+earlier pass's write: a word of the same flow that is looked up while the passes run either
+enters next, by the same-flow bypass, or waits in stage 4 behind a word in the input register
+until the last pass has written.
 
 Control loop. The next control value is the outcome selected by the anchor and first-block kind,
 which follow from the control value and the verdict, and by the fork. When the word holds no LF
@@ -532,14 +560,18 @@ whether a region ends in the flow's next word, and at which lane. In a pass the 
   a Content-Length line that completed in the word;
 - or holds, when none of these applies.
 
-Stage 5 computes a look-ahead only for a word of the same flow that is in the 4/5 skid or in
-stage 4 in that cycle, and registers it as valid. Otherwise the flow's next word gets its
+Stage 5 computes a look-ahead only for a word of the same flow that waits in the input register
+or is in stage 4 in that cycle, and registers it as valid. The next word's valid bytes are those
+of the word in the input register during a later pass, and those of the word in stage 4
+otherwise, never the bytes of the word in its own pass. Otherwise the flow's next word gets its
 look-ahead in stage 4, from the counter that it reads (from the state cache, or from stage 5's
 registers when its flow was the last through stage 5) and its own valid bytes, and the loop
 registers take stage 4's value when the word enters. So the region end flag and the holds that it
 causes come from registers. A region that opens and ends in the same word is found by a compare of
 its value with the lanes after its start, made in stage 4 for the word's own digits and from the
-small field for a value in the counter. The pass then stops at the region's last lane.
+small field for a value in the counter. The pass then stops at the region's last lane. A word
+that enters inside a region whose end the look-ahead holds has a first pass of that region
+alone, which stops at the registered lane without reading the table.
 
 The pass start is registered for stage 6 with the chosen outcome, the verdict, the fork, the
 carried fields and the pass's first and last lanes.
@@ -547,29 +579,38 @@ carried fields and the pass's first and last lanes.
 Passes after a region end
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A pass after a region end starts at a registered lane from a fixed state: MSG after a body and
-CDATA_CR after chunk data. Stages 3 and 4 resolve a pass from every lane for both states, so a
-restart pass is a 64-way select by a one-hot register of lane and state. A region that a restart
-pass opens takes its value from the word's digits. When a word enters inside a region whose end
-the look-ahead holds, its first pass starts at once at the lane after that end, so that end costs
-no extra pass. A chunk's data that ends within the word in which its size line ends, and a body
-whose value was in the counter and which ends within the word in which it opens, cost one more
-pass each. The throughput rule grants the first. The second is a Content-Length body end, which
-*l7p_slice design review* (row P5) counts with the chunk boundaries.
+A region that ends before the word's last valid lane ends its pass, and the next pass starts at
+the following lane from a fixed state: MSG after a body and CDATA_CR after chunk data. This holds
+for a region end that the look-ahead gives as well, so a first pass never starts after a region
+end, and only later passes read restart outcomes. A region that ends at the word's last valid lane
+ends the word's last pass, and the outcomes after lane 31 are constants (CDATA_CR or MSG, no stop,
+no tail, no events). A Content-Length body whose value is word data and which ends within the
+word does not end a pass (Word tables). Every other region end costs one cycle, which the
+throughput rule grants (*l7p_slice design review*, row P5, for a body).
+
+Stages 3 and 4 resolve a pass from every lane for both fixed states, so a later pass is a 62-way
+select by a one-hot register of lane and state. A region that a later pass opens takes its value
+from the word's digits.
 
 Stage 5 has two registers for a word's tables. The input register takes the next word's tables,
-with the pieces that stage 4 looked up for it, whenever it is empty or its word's first pass
-runs. The pass register takes, when a word's first pass runs, what its later passes read from the
-table: the restart outcomes after lanes 0 to 30, the region entries of the word's Content-Length
-value and of the chunk-size lines, and the line tails. A later pass follows a region end at lane
-30 at the latest and starts no first line, so the outcomes after lane 31 and the first line's
-region entry are never read, and the zero entry is a constant. The word itself and its byte
-count are read from the stage-6 register, which still holds them from the word's previous pass.
-While a later pass runs, the next word waits in the input register and stage 4 holds, so the
-input register is the one-entry skid between stages 4 and 5 of the pipeline. The waiting word
-enters the loop registers at the last pass of the word ahead, and the same-flow bypass and the
-look-ahead treat it as a word in the skid. The stall into stage 4 and the enable of every table
-register come from registers, and the loop's ``more`` reaches only the loop's own registers.
+with the pieces that stage 4 looked up for it, exactly when stage 4 advances. The pass register
+takes, when a word's first pass runs, what its later passes read: the restart outcomes after
+lanes 0 to 30, the region entries of the word's Content-Length value and of the chunk-size lines,
+and the line tails. Whether a later pass follows is known only at the end of the first pass,
+while the next word leaves stage 4 at that edge, so both registers must hold restart outcomes.
+
+The stage-6 register holds the pass start and the word part that later passes read: the word,
+its byte count, its flow ID and ``tlast``. Its word part loads at a first pass from the input
+register and is kept through the word's later passes. A later pass takes its word, flow ID and
+``tlast`` from there, so its cache write and its segment carry the word's own flow even while the
+next word, of any flow, waits in the input register. The lane stage's word facts for a later pass
+are formed from the stage-6 register's bytes, never from the input register's table facts.
+
+Stage 4 holds for a hold from downstream, and while a later pass runs with a word already in the
+input register. The waiting word enters the loop registers at the last pass of the word ahead,
+and the same-flow bypass and the look-ahead treat it as the next word. The stall into stage 4 and
+the enable of every table register come from registers, and the loop's ``more`` reaches only the
+loop's own registers.
 
 Lane stage
 ~~~~~~~~~~
@@ -586,17 +627,21 @@ the pass's first piece are formed beside stage 5 from the loop's registers and r
 the pass start. A pending line is emitted at the next line's first byte or at the
 empty line's LF, with the flags that the piece's framing gives. Errors and the first line's
 events come from the first-line summaries selected by the carried fields. After the last pass of
-a word with ``tlast``, stage 6 adds the connection-end descriptor from the final control value,
-the final first-line data (an open start line is REQUEST or STATUS by its start code) and the
-pending line's type. It counts the events of the pass for stage 7's slot ranking.
+a word with ``tlast``, stage 6 adds the connection-end descriptor from the state and the open
+field's type after the word's last lane, which it forms from the registered pass start. The pass
+start carries the first-line results that the type needs (for each lane, whether an open start
+line is a status line by its start code and the word's bytes, and the pending line's type), so
+stage 6 never reads the loop registers, which by then may hold the next word's flow. It counts
+the events of the pass for stage 7's slot ranking.
 
 Latency
 ~~~~~~~
 
 The first descriptor of a word that enters an idle pipeline is valid after edge 9, or after edge
-10 when it comes from the second pass of stage 5. The word of longest latency enters with its
-first descriptor behind a region end that the look-ahead cannot hold, because the region opens
-in the word itself (for example ``1`` CRLF ``x`` CRLF, entering in state CSIZE):
+10 when it comes from the second pass of stage 5. Two words have the longest latency. One enters
+in state CSIZE as ``1`` CRLF ``x`` CRLF, so its chunk opens and ends in the word. The other
+enters in chunk data with one byte left, then CRLF, ``0``, CRLF and the empty line, so its first
+pass is the region alone:
 
 ======= ============================================================
 Edge    The word after this edge
@@ -610,10 +655,9 @@ Edge    The word after this edge
 10      output register, ``m_axis_desc_tvalid`` high
 ======= ============================================================
 
-A word that enters in chunk data with one byte left, then CRLF, ``0``, CRLF and the empty line,
-has its region end in the look-ahead and needs one pass, so its latency is 9. No pass after the
-second can be the first to emit, because a pass from CDATA_CR emits at its LF and a pass from MSG
-follows a body whose descriptor the pass before emitted.
+No pass after the second can be the first to emit. A first pass that ends a body emits BODY
+itself, and a pass from CDATA_CR emits CHUNK at its LF, or the word ends before that LF and
+emits nothing.
 
 Size
 ~~~~
@@ -624,8 +668,30 @@ With the serial front the slice's cells take 15,912 um2 (run r21). The serial fr
 alone by the unit flow of tests/harness (``sh tests/harness/run_front_area.sh`` with
 ``SERIAL=1``) takes 5,007 um2, so the rest of the slice takes about 10,905 um2 and the parser front
 may take 7,417 um2 by that measure. The same script measures the revised front and charges its
-flops and logic to the registers that they feed. The revised front of this section takes 16,786
-um2 (run r26), so it does not fit, and the design keeps the serial front.
+flops and logic to the registers that they feed.
+
+The parts that every form of this section needs, whatever the width of its table, already exceed
+that budget. On the front of run r26 they are:
+
+=========================================================== ========
+Part                                                        um2
+=========================================================== ========
+stage 0 skid buffer                                         220.0
+word registers of stages 1 to 4                             469.7
+stage 2 line facts and their register                       1,872.2
+stage 3 first-line summaries and their register             726.8
+stage 3 blocks and the node register                        1,062.6
+stage 5 loops, with the logic they share with the writes    1,320.5
+stage 6 lane outputs                                        2,536.6
+total                                                       8,208.4
+=========================================================== ========
+
+The input register, the pass register and the lane register with the logic that feeds them add
+8,341.6 um2. The restart outcomes are half the table and must be held twice, because the next
+word leaves stage 4 at the edge at which the first pass decides whether a later pass follows. A
+form without later passes would have to select a restart outcome by a lane that the loop computes
+in the same cycle, which the loop's budget does not allow. So the front does not fit at any table
+width, and the design keeps the serial front.
 
 Flow state
 ----------
