@@ -154,12 +154,13 @@ module parse_tb;
   // holds, each from a register
   int  hold_one_pct = 0;
   int  hold_seg_pct = 0;
+  bit  force_hold = 0;
   int  drain_pct = 100;
   logic hold_one_q;
 
   always @(posedge clk) begin
     hold_one_q <= ($urandom % 100) < hold_one_pct;
-    seg_hold <= !rst && (($urandom % 100) < hold_seg_pct);
+    seg_hold <= !rst && (force_hold || ($urandom % 100) < hold_seg_pct);
   end
 
   assign s1_hold = s1_valid && hold_one_q;
@@ -903,6 +904,10 @@ module parse_tb;
   int           d_flow [$];
   int           d_bytes [$];
   bit           d_last [$];
+  int           d_gap [$];
+  bit           d_hold [$];
+  int           gap_next = 0;
+  bit           hold_next = 0;
 
   function automatic void directed(int f, string text, int first, bit end_connection);
     int at;
@@ -921,6 +926,10 @@ module parse_tb;
       d_flow.push_back(f);
       d_bytes.push_back(n);
       d_last.push_back(end_connection && at >= text.len());
+      d_gap.push_back(gap_next);
+      d_hold.push_back(hold_next);
+      gap_next = 0;
+      hold_next = 0;
       n = 32;
     end
   endfunction
@@ -967,6 +976,107 @@ module parse_tb;
     directed(12, "HTTP/1.1 200 OK\r\nTransfer-Encoding: chunked\r\n\r\nffffffff\r\nab", 32, 1);
     directed(13, "GET / HTTP/1.1\r\nContent-Length: 9999999999\r\n\r\nab", 32, 1);
     directed(14, "GET / HTTP/1.1\r\nContent-Length: 12345678901\r\n\r\n", 32, 1);
+  endfunction
+
+
+  // cases of the review of the input register as the skid, and of the region-end pass
+  function automatic void review_cases();
+    string chunked;
+    string words;
+    string text;
+    string size_line;
+    int    size;
+    int    f;
+    chunked = "HTTP/1.1 200 OK\r\nTransfer-Encoding: chunked\r\n\r\n";
+    // two chunk ends inside the word, so a first pass and two later ones
+    words = "3\r\nabc\r\n5\r\nhello\r\nb\r\n0123456789";
+
+    // later passes of one flow with another flow's word behind them at once (I6), laid out two ways
+    // (I7), with the same flow behind them at once, and with gaps of one and two cycles
+    for (int variant = 0; variant < 5; variant++) begin
+      f = 100 + 2 * variant;
+      directed(f, chunked, 32, 0);
+      directed(f, words, 32, 0);
+      if (variant == 0) directed(f + 1, "GET /b HTTP/1.1\r\nHost: b\r\n\r\n", 32, 0);
+      if (variant == 1) directed(f + 1, "HEAD /abcdefgh HTTP/1.1\r\nX: y\r\nZ", 32, 0);
+      if (variant == 3) gap_next = 1;
+      if (variant == 4) gap_next = 2;
+      directed(f, "x\r\n0\r\n\r\n", 32, 1);
+      if (variant <= 1) directed(f + 1, ": 1\r\n\r\n", 32, 1);
+    end
+
+    // a bubble behind the later pass, then another flow's word, with and without a hold (I9)
+    for (int variant = 0; variant < 4; variant++) begin
+      f = 110 + 2 * variant;
+      directed(f, chunked, 32, 0);
+      directed(f, words, 32, 0);
+      gap_next = 1 + variant % 2;
+      hold_next = variant >= 2;
+      directed(f + 1, "GET / HTTP/1.1\r\nHost: q\r\n\r\n", 32, 1);
+      directed(f, "x\r\n0\r\n\r\n", 32, 1);
+    end
+
+    // a word entering in CDATA_LF whose chunk opens and ends at lane 31 (I8)
+    directed(120, chunked, 32, 0);
+    directed(120, "2\r\nab\r", 32, 0);
+    directed(120, {"\n1B\r\n", body_bytes(27)}, 32, 0);
+    directed(120, "\r\n0\r\n\r\n", 32, 1);
+
+    // a chunk that opens and ends in one word, its end at every lane from 4 to 31, in full and
+    // short words (I8)
+    for (int lane = 4; lane < 32; lane++) begin
+      for (int shortened = 0; shortened < 2; shortened++) begin
+        f = 130 + 2 * (lane - 4) + shortened;
+        size = lane - 3;
+        size_line = $sformatf("%02x\r\n", size);
+        directed(f, chunked, 32, 0);
+        text = {size_line, body_bytes(size), "\r\n0\r\n\r\n"};
+        directed(f, text, shortened ? lane + 1 : 32, 1);
+      end
+    end
+
+    // a body whose value is in the counter, ending at lane 31 of the word in which it opens (I8)
+    directed(190, "GET / HTTP/1.1\r\nContent-Length: 30\r\n", 32, 0);
+    directed(190, {"\r\n", body_bytes(30)}, 32, 0);
+    directed(190, "GET / HTTP/1.1\r\n\r\n", 32, 1);
+    directed(191, "GET / HTTP/1.1\r\nContent-Length: 29\r\nX: y\r\n", 32, 0);
+    directed(191, {"\r\n", body_bytes(29)}, 31, 0);
+    directed(191, "GET / HTTP/1.1\r\n\r\n", 32, 1);
+
+    // 40 body bytes left, a 32-byte word, then a 4-byte word with tlast (I11)
+    directed(192, "POST / HTTP/1.1\r\nContent-Length: 40\r\n\r\n", 32, 0);
+    directed(192, body_bytes(32), 32, 0);
+    directed(192, body_bytes(4), 32, 1);
+
+    // a start line open across words and ended by tlast, with another flow at once, the same
+    // flow at once and a gap behind it (I12)
+    for (int variant = 0; variant < 3; variant++) begin
+      f = 194 + 2 * variant;
+      directed(f, "HTT", 32, 0);
+      directed(f, "P/1.1 200 OK", 32, 1);
+      if (variant == 2) gap_next = 1;
+      directed(variant == 1 ? f : f + 1, "GET / HTTP/1.1\r\n\r\n", 32, 1);
+    end
+
+    // a region that the look-ahead ends at every lane from 0 to 30, body and chunk data, with the
+    // same flow and another flow behind it at once
+    for (int lane = 0; lane < 31; lane++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        f = 200 + 4 * lane + 2 * kind;
+        if (kind == 0) begin
+          text = $sformatf("POST / HTTP/1.1\r\nContent-Length: %0d\r\n\r\n", 32 + lane + 1);
+          directed(f, text, 32, 0);
+          directed(f, body_bytes(32), 32, 0);
+          directed(f, {body_bytes(lane + 1), "GET /n HTTP/1.1\r\nA: b\r\n\r\nGET /"}, 32, 0);
+        end else begin
+          directed(f, chunked, 32, 0);
+          directed(f, {$sformatf("%02x\r\n", 29 + lane), body_bytes(28)}, 32, 0);
+          directed(f, {body_bytes(lane + 1), "\r\n1\r\nz\r\n0\r\n\r\nGET /"}, 32, 0);
+        end
+        if (lane % 2 == 0) directed(f + 1, "GET / HTTP/1.1\r\n\r\n", 32, 1);
+        directed(f, " HTTP/1.1\r\n\r\n", 32, 1);
+      end
+    end
   endfunction
 
   // drive a word and wait for it to be accepted
@@ -1018,6 +1128,27 @@ module parse_tb;
     end
   endtask
 
+  task automatic send_directed();
+    int gap;
+    bit hold;
+    while (d_data.size() > 0) begin
+      word_data = d_data.pop_front();
+      word_flow = d_flow.pop_front();
+      word_bytes = d_bytes.pop_front();
+      word_last = d_last.pop_front();
+      gap = d_gap.pop_front();
+      hold = d_hold.pop_front();
+      word_keep = word_bytes == 32 ? '1 : (32'd1 << word_bytes) - 32'd1;
+      if (gap > 0) begin
+        force_hold = hold;
+        idle(gap);
+        force_hold = 0;
+      end
+      send();
+    end
+    drain();
+  endtask
+
   int seed;
   int random_count;
 
@@ -1058,16 +1189,11 @@ module parse_tb;
 
     // directed cases, no holds
     directed_cases();
-    while (d_data.size() > 0) begin
-      word_data = d_data.pop_front();
-      word_flow = d_flow.pop_front();
-      word_bytes = d_bytes.pop_front();
-      word_last = d_last.pop_front();
-      word_keep = word_bytes == 32 ? '1 : (32'd1 << word_bytes) - 32'd1;
-      send();
-    end
-    drain();
+    send_directed();
     $display("directed: %0d words, %0d segments, %0d events checked", words_checked, segments_checked, events_checked);
+    review_cases();
+    send_directed();
+    $display("review: %0d words, %0d segments, %0d events checked", words_checked, segments_checked, events_checked);
 
     // random traffic with every hold
     hold_one_pct = 10;

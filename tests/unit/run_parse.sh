@@ -56,7 +56,7 @@ verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style --x-in
 result=PASS
 for seed in 1 2 3; do
   "$out/obj/parse_tb" +seed=$seed +words=$words +verilator+rand+reset+2 +verilator+seed+$seed > "$out/seed$seed.log" 2>&1 || true
-  grep -E "^(FAIL|latency|directed|random|full|checked)" "$out/seed$seed.log" | head -n 12 | sed "s/^/seed $seed: /"
+  grep -E "^(FAIL|latency|directed|review|random|full|checked)" "$out/seed$seed.log" | head -n 12 | sed "s/^/seed $seed: /"
   grep -q "^UNIT PASS" "$out/seed$seed.log" || result=FAIL
 done
 echo "UNIT $result"
