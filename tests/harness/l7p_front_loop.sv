@@ -40,7 +40,7 @@ module l7p_front_loop
   logic              ends;
   logic              in_pass;
   logic [4:0]        pass_lane;
-  logic [63:0]       restart_first;
+  logic [4:0]        ends_lane;
   logic [63:0]       restart_later;
 
   function automatic logic [CTRL_N-1:0] one_hot(logic [4:0] code);
@@ -151,6 +151,7 @@ module l7p_front_loop
   logic       absorbing;
   logic       anchor_zero;
   logic       restart_now;
+  logic       region_end;
   logic       stays;
   logic       normal;
   logic       line_open;
@@ -171,8 +172,9 @@ module l7p_front_loop
   assign in_region = ctrl[C_BODY] | ctrl[C_CDATA];
   assign absorbing = ctrl[C_UNTIL_CLOSE] | ctrl[C_ERROR];
   assign anchor_zero = ctrl[C_MSG] | header0[L_LINE_END] | header1[L_LINE_END] | trailer[L_LINE_END];
-  assign restart_now = in_pass | (in_region & ends);
-  assign stays = !restart_now & (in_region | absorbing);
+  assign restart_now = in_pass;
+  assign region_end = !in_pass & in_region & ends;
+  assign stays = !restart_now & !region_end & (in_region | absorbing);
   assign normal = !restart_now & !in_region & !absorbing;
   assign line_open = normal & !anchor_zero & !word.first_lf;
   assign block = normal & (anchor_zero | word.first_lf);
@@ -328,16 +330,14 @@ module l7p_front_loop
     pick_closes = pick_empty_close | (|pick_close);
   end
 
-  // a pass after a region end, selected by one-hot lane and kind: the first pass from the input
-  // register, later passes from the pass register
+  // a later pass, selected from the pass register by one-hot lane and kind
   pass_out_t restarted;
 
   always_comb begin
     restarted = '0;
     for (int lane = 0; lane < 32; lane++) begin
       for (int k = 0; k < 2; k++) begin
-        restarted = restarted | ({$bits(pass_out_t){restart_first[2 * lane + k]}} & word.restart[lane][k])
-                              | ({$bits(pass_out_t){restart_later[2 * lane + k]}} & pass_restart[lane][k]);
+        restarted = restarted | ({$bits(pass_out_t){restart_later[2 * lane + k]}} & pass_restart[lane][k]);
       end
     end
   end
@@ -350,13 +350,11 @@ module l7p_front_loop
     logic              ahead;
   } effect_t;
 
-  logic [REGIONS-1:0]        region_fits;
-  logic [REGIONS-1:0][31:0]  region_lanes;
+  logic [REGIONS-1:0] region_fits;
 
   always_comb begin
     for (int r = 0; r < REGIONS; r++) begin
       region_fits[r] = word.regions[r].small_value <= 8'(next_bytes);
-      region_lanes[r] = lane_bit(word.regions[r].small_value[4:0] - 5'd1);
     end
   end
 
@@ -537,6 +535,12 @@ module l7p_front_loop
     next_ctrl = next_ctrl | ({CTRL_N{line_open & !broken}} & inline_ctrl) | ({CTRL_N{stays}} & ctrl);
     next_ctrl[C_ERROR] = next_ctrl[C_ERROR] | (normal & broken);
     table_ahead = block_ahead;
+    // a region that the look-ahead ends in this word is a pass of its own
+    if (region_end) begin
+      next_ctrl = ctrl[C_BODY] ? one_hot(5'(C_MSG)) : one_hot(5'(C_CDATA_CR));
+      stop_more = {1'b0, ends_lane} < word.bytes - 6'd1;
+      stop_here = 1'b1;
+    end
     if (restart_now) begin
       next_ctrl = restart_effect.ctrl;
       stop_more = restart_effect.more;
@@ -677,7 +681,7 @@ module l7p_front_loop
 
     stay_count = ctrl[C_BODY] ? bcd_less(count, word.bytes) : ctrl[C_CDATA] ? count - 40'(word.bytes) : count;
 
-    take_table = !carried_message & !line_open & !stays;
+    take_table = !carried_message & !line_open & !stays & !region_end;
     next_data = ({$bits(line_data_t){take_table}} & table_data)
               | ({$bits(line_data_t){carried_message}} & message_data)
               | ({$bits(line_data_t){line_open}} & inline_data)
@@ -687,7 +691,7 @@ module l7p_front_loop
                | ({40{pick_region}} & region_left)
                | ({40{line_open}} & inline_count)
                | ({40{stays}} & stay_count);
-    next_pend = ({3{!own_first & !line_open & !stays}} & chosen.pend_type)
+    next_pend = ({3{!own_first & !line_open & !stays & !region_end}} & chosen.pend_type)
               | ({3{own_first}} & own_pend)
               | ({3{line_open | stays}} & pend);
     if (restart_now) begin
@@ -701,34 +705,32 @@ module l7p_front_loop
   logic [4:0] stop_lane;
   logic       stop_chunk;
 
-  assign stop_lane = restart_now ? restarted.end_lane : pick_region ? region_lane : chosen.end_lane;
-  assign stop_chunk = restart_now ? !restarted.body : pick_region ? region_chunk : !chosen.body;
+  assign stop_lane = restart_now ? restarted.end_lane : region_end ? ends_lane : pick_region ? region_lane : chosen.end_lane;
+  assign stop_chunk = restart_now ? !restarted.body : region_end ? ctrl[C_CDATA] : pick_region ? region_chunk : !chosen.body;
   assign more = run & stop_more;
   assign finish = run & !stop_more;
   assign pass_first = in_pass ? pass_lane + 5'd1 : 5'd0;
   assign later_pass = in_pass;
   assign pass_last = stop_here ? stop_lane : 5'(word.bytes - 6'd1);
 
-  // restart lane of the flow's next word when it enters at once; it is zero in a pass that stops
-  // early, because an outcome that ends in the word has no look-ahead
-  logic [63:0] next_restart;
+  // region end lane of the flow's next word when it enters at once; it is zero in a pass that
+  // stops early, because an outcome that ends in the word has no look-ahead
+  logic [4:0] next_lane;
 
   always_comb begin
-    logic [31:0] table_lanes;
-    logic [31:0] restart_fit_lanes;
-    logic        restart_ahead;
-    table_lanes = '0;
-    restart_fit_lanes = '0;
+    logic [4:0] table_lane;
+    logic [4:0] restart_lane;
+    table_lane = '0;
+    restart_lane = '0;
     for (int r = 0; r < REGIONS; r++) begin
-      table_lanes = table_lanes | ({32{region_picked[r]}} & region_lanes[r]);
-      restart_fit_lanes = restart_fit_lanes | ({32{restart_region[r] & region_fits[r]}} & region_lanes[r]);
+      table_lane = table_lane | ({5{region_picked[r]}} & (word.regions[r].small_value[4:0] - 5'd1));
+      restart_lane = restart_lane | ({5{restart_region[r]}} & (word.regions[r].small_value[4:0] - 5'd1));
     end
-    restart_ahead = !last & !restart_effect.here & (restarted.next_ctrl == 5'(C_BODY) | restarted.next_ctrl == 5'(C_CDATA));
-    next_restart = ({64{!last & block_ahead}} & restart_lanes(table_lanes, chosen.next_ctrl == 5'(C_CDATA)))
-                 | ({64{!last & pick_region & !broken & region_ahead}} & restart_lanes(lane_bit(region_rest[4:0] - 5'd1), region_chunk))
-                 | ({64{!last & stays & stay_ahead}} & restart_lanes(lane_bit(stay_rest[4:0] - 5'd1), ctrl[C_CDATA]));
+    next_lane = ({5{block_ahead}} & table_lane)
+              | ({5{pick_region & !broken & region_ahead}} & (region_rest[4:0] - 5'd1))
+              | ({5{stays & stay_ahead}} & (stay_rest[4:0] - 5'd1));
     if (restart_now) begin
-      next_restart = restart_lanes(restart_fit_lanes & {32{restart_ahead}}, restarted.next_ctrl == 5'(C_CDATA));
+      next_lane = restart_lane;
     end
   end
 
@@ -742,17 +744,13 @@ module l7p_front_loop
 
   logic [6:0]  lookup_low;
   logic        lookup_ends;
-  logic [63:0] lookup_restart;
   logic [6:0]  held_low;
   logic        held_ends;
-  logic [63:0] held_restart;
 
   assign lookup_low = low_value(lk_count, lk_ctrl == 5'(C_BODY));
   assign lookup_ends = (lk_ctrl == 5'(C_BODY) || lk_ctrl == 5'(C_CDATA)) && lookup_low <= 7'(next_bytes);
-  assign lookup_restart = lookup_ends ? restart_lanes(lane_bit(5'(lookup_low - 7'd1)), lk_ctrl == 5'(C_CDATA)) : '0;
   assign held_low = low_value(count, ctrl[C_BODY]);
   assign held_ends = in_region && held_low <= 7'(next_bytes);
-  assign held_restart = held_ends ? restart_lanes(lane_bit(5'(held_low - 7'd1)), ctrl[C_CDATA]) : '0;
 
   // the registers take every pass's result; only a word's last pass leaves its state, because a
   // later pass reads none of them
@@ -765,7 +763,7 @@ module l7p_front_loop
       pend <= '0;
       ends <= 1'b0;
       in_pass <= 1'b0;
-      restart_first <= '0;
+      ends_lane <= '0;
       restart_later <= '0;
     end else begin
       if (run) begin
@@ -780,17 +778,17 @@ module l7p_front_loop
         count <= lk_count;
         pend <= lk_pend;
         ends <= lookup_ends;
-        restart_first <= lookup_restart;
+        ends_lane <= 5'(lookup_low - 7'd1);
       end else if (run) begin
         ctrl <= next_ctrl;
         data <= end_data;
         count <= end_count;
         pend <= end_pend;
         ends <= next_ends;
-        restart_first <= next_restart;
+        ends_lane <= next_lane;
       end else if (enter) begin
         ends <= held_ends;
-        restart_first <= held_restart;
+        ends_lane <= 5'(held_low - 7'd1);
       end
     end
   end
