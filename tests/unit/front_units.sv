@@ -628,12 +628,13 @@ module l7p_parse
     end
   end
 
-  // parser pieces written back at the word's last pass
-  assign wr_valid_hdr = finish;
+  // every pass writes its end state, so that the write enable comes from registers; the last
+  // pass's write is the word's final state
+  assign wr_valid_hdr = run;
   assign wr_flow_hdr = flow;
   assign wr_data_hdr = P_HDR_W'({end_data.name_code, end_data.digit_code, end_data.http_code, end_data.status_code,
                                  end_data.start_line, end_data.chunked, end_data.length_set, end_ctrl});
-  assign wr_valid_len = finish;
+  assign wr_valid_len = run;
   assign wr_flow_len = flow;
   assign wr_data_len = P_LEN_W'({end_pend, end_count});
 
