@@ -9,7 +9,8 @@ module l7p_front_loop
   input  logic              enter,
   input  logic              enter_same,
   input  word_table_t       word,
-  input  pass_out_t [31:0][1:0] pass_restart,
+  input  pass_out_t [31:0] pass_chunk_restart,
+  input  pass_out_t         pass_message,
   input  logic [5:0]        next_bytes,
   input  logic [4:0]        lk_ctrl,
   input  line_data_t        lk_data,
@@ -20,6 +21,7 @@ module l7p_front_loop
   output logic              finish,
   output logic              later_pass,
   output logic              pass_chunk,
+  output pass_out_t         message_next,
   output logic [4:0]        pass_first,
   output logic [4:0]        pass_last,
   output logic [4:0]        start_ctrl,
@@ -41,7 +43,8 @@ module l7p_front_loop
   logic              in_pass;
   logic [4:0]        pass_lane;
   logic [4:0]        ends_lane;
-  logic [63:0]       restart_later;
+  logic [31:0]       later_chunk;
+  logic              later_message;
 
   function automatic logic [CTRL_N-1:0] one_hot(logic [4:0] code);
     logic [CTRL_N-1:0] result;
@@ -74,15 +77,6 @@ module l7p_front_loop
 
   function automatic logic [31:0] lane_bit(logic [4:0] lane);
     return 32'(1) << lane;
-  endfunction
-
-  function automatic logic [63:0] restart_lanes(logic [31:0] lanes, logic chunk);
-    logic [63:0] result;
-    for (int lane = 0; lane < 32; lane++) begin
-      result[2 * lane] = lanes[lane] & !chunk;
-      result[2 * lane + 1] = lanes[lane] & chunk;
-    end
-    return result;
   endfunction
 
   function automatic logic [39:0] shift_in(logic [39:0] value, logic [3:0] digits, logic [39:0] low);
@@ -330,15 +324,14 @@ module l7p_front_loop
     pick_closes = pick_empty_close | (|pick_close);
   end
 
-  // a later pass, selected from the pass register by one-hot lane and kind
+  // a later pass, selected from the pass register: after chunk data by one-hot lane, after a
+  // body from the one message outcome that the first pass kept
   pass_out_t restarted;
 
   always_comb begin
-    restarted = '0;
+    restarted = {$bits(pass_out_t){later_message}} & pass_message;
     for (int lane = 0; lane < 32; lane++) begin
-      for (int k = 0; k < 2; k++) begin
-        restarted = restarted | ({$bits(pass_out_t){restart_later[2 * lane + k]}} & pass_restart[lane][k]);
-      end
+      restarted = restarted | ({$bits(pass_out_t){later_chunk[lane]}} & pass_chunk_restart[lane]);
     end
   end
 
@@ -701,6 +694,19 @@ module l7p_front_loop
     end
   end
 
+  // Only a first pass can end a body before the word's last lane, at the look-ahead's lane or at
+  // the end of a body whose value is in the counter, and both lanes follow from registers early in
+  // the pass. The message after it is selected here for the pass register, so that register keeps
+  // one message outcome rather than one for every lane.
+  always_comb begin
+    logic [4:0] lane;
+    lane = region_end ? ends_lane : region_lane;
+    message_next = '0;
+    for (int e = 0; e < 32; e++) begin
+      message_next = message_next | ({$bits(pass_out_t){lane == 5'(e)}} & word.restart[e][0]);
+    end
+  end
+
   // another pass when a region ends before the word's last lane
   logic [4:0] stop_lane;
   logic       stop_chunk;
@@ -708,6 +714,13 @@ module l7p_front_loop
   assign stop_lane = restart_now ? restarted.end_lane : region_end ? ends_lane : pick_region ? region_lane : chosen.end_lane;
   assign stop_chunk = restart_now ? !restarted.body : region_end ? ctrl[C_CDATA] : pick_region ? region_chunk : !chosen.body;
   assign more = run & stop_more;
+
+  // later passes end only chunk data, so the pass register keeps a single message outcome
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(run && in_pass && stop_more && !stop_chunk));
+    end
+  end
   assign finish = run & !stop_more;
   assign pass_first = in_pass ? pass_lane + 5'd1 : 5'd0;
   assign later_pass = in_pass;
@@ -764,11 +777,13 @@ module l7p_front_loop
       ends <= 1'b0;
       in_pass <= 1'b0;
       ends_lane <= '0;
-      restart_later <= '0;
+      later_chunk <= '0;
+      later_message <= 1'b0;
     end else begin
       if (run) begin
         in_pass <= stop_more;
-        restart_later <= stop_more ? restart_lanes(lane_bit(stop_lane), stop_chunk) : '0;
+        later_chunk <= stop_more & stop_chunk ? lane_bit(stop_lane) : '0;
+        later_message <= stop_more & !stop_chunk;
         pass_lane <= stop_lane;
         pass_chunk <= stop_chunk;
       end

@@ -44,14 +44,24 @@ module l7p_front_loop_top
   // register, which loads when the word's first pass runs, so that the input register can take the
   // next word; the loop sees them through a select by the registered later-pass flag
   typedef struct packed {
-    pass_out_t [31:0][1:0] restart;
+    pass_out_t [31:0]      chunk_restart;
+    pass_out_t             message;
     region_t [REGIONS-1:0] regions;
     tail_t [4:1]           tails;
     logic [5:0]            bytes;
   } later_t;
 
-  logic        first_pass;
-  later_t      later;
+  logic             first_pass;
+  later_t           later;
+  pass_out_t [31:0] chunk_restart;
+  pass_out_t        message_next;
+
+  always_comb begin
+    for (int lane = 0; lane < 32; lane++) begin
+      chunk_restart[lane] = word.table_word.restart[lane][1];
+    end
+  end
+
   logic        later_pass;
   word_table_t table_view;
 
@@ -65,7 +75,7 @@ module l7p_front_loop_top
     .clk     (clk),
     .enable  (first_pass),
     .scan_en (scan_en),
-    .d       ({word.table_word.restart, word.table_word.regions, word.table_word.tails, word.table_word.bytes}),
+    .d       ({chunk_restart, message_next, word.table_word.regions, word.table_word.tails, word.table_word.bytes}),
     .q       (later)
   );
 
@@ -99,7 +109,8 @@ module l7p_front_loop_top
     .enter        (word.enter),
     .enter_same   (word.enter_same),
     .word         (table_view),
-    .pass_restart (later.restart),
+    .pass_chunk_restart (later.chunk_restart),
+    .pass_message (later.message),
     .next_bytes   (word.next_bytes),
     .lk_ctrl      (word.lk_ctrl),
     .lk_data      (word.lk_data),
@@ -108,6 +119,7 @@ module l7p_front_loop_top
     .more         (more),
     .finish       (finish),
     .later_pass   (later_pass),
+    .message_next (message_next),
     .pass_first   (pass_first),
     .pass_last    (pass_last),
     .start_ctrl   (start_ctrl),

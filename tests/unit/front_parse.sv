@@ -240,7 +240,22 @@ module l7p_parse
   end
 
   logic                      later_pass;
+  l7p_front_pkg::pass_out_t [31:0] chunk_restart;
+  l7p_front_pkg::pass_out_t  message_next;
+  l7p_front_pkg::pass_out_t  message_kept;
   logic [4:0]                pass_first;
+
+  always_comb begin
+    for (int lane = 0; lane < 32; lane++) begin
+      chunk_restart[lane] = table_now.restart[lane][1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (run && !later_pass) begin
+      message_kept <= message_next;
+    end
+  end
   logic [4:0]                pass_last;
   logic [4:0]                start_ctrl;
   l7p_front_pkg::line_data_t start_data;
@@ -259,7 +274,9 @@ module l7p_parse
     .enter       (enter),
     .enter_same  (enter_same),
     .word        (table_now),
-    .pass_restart (table_now.restart),
+    .pass_chunk_restart (chunk_restart),
+    .pass_message (message_kept),
+    .message_next (message_next),
     .next_bytes  (entering[261:256]),
     .lk_ctrl     (lk_ctrl),
     .lk_data     (lk_data),

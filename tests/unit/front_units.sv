@@ -449,7 +449,8 @@ module l7p_parse
 
   // later passes read the restart outcomes, region table and tails from the pass register
   typedef struct packed {
-    pass_out_t [31:0][1:0] restart;
+    pass_out_t [31:0]      chunk_restart;
+    pass_out_t             message;
     region_t [REGIONS-1:0] regions;
     tail_t [4:1]           tails;
   } later_t;
@@ -536,6 +537,7 @@ module l7p_parse
   end
 
   logic        pass_chunk;
+  pass_out_t   message_next;
   logic [4:0]  pass_first;
   logic [4:0]  pass_last;
   logic [4:0]  start_ctrl;
@@ -555,7 +557,8 @@ module l7p_parse
     .enter        (enter),
     .enter_same   (enter_same),
     .word         (table_view),
-    .pass_restart (later.restart),
+    .pass_chunk_restart (later.chunk_restart),
+    .pass_message (later.message),
     .next_bytes   (entering[261:256]),
     .lk_ctrl      (lk_ctrl),
     .lk_data      (lk_data),
@@ -565,6 +568,7 @@ module l7p_parse
     .finish       (finish),
     .later_pass   (later_pass),
     .pass_chunk   (pass_chunk),
+    .message_next (message_next),
     .pass_first   (pass_first),
     .pass_last    (pass_last),
     .start_ctrl   (start_ctrl),
@@ -604,8 +608,10 @@ module l7p_parse
   // a later pass follows a region end at lane 30 at the latest and never opens the first line's
   // value, so the outcomes after lane 31 and those two region entries are not kept
   always_comb begin
-    later_next.restart = table_5.restart;
-    later_next.restart[31] = '0;
+    for (int lane = 0; lane < 32; lane++) begin
+      later_next.chunk_restart[lane] = lane < 31 ? table_5.restart[lane][1] : '0;
+    end
+    later_next.message = message_next;
     later_next.regions = table_5.regions;
     later_next.regions[RG_ZERO] = '0;
     later_next.regions[RG_COLON] = '0;

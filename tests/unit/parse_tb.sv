@@ -1077,6 +1077,17 @@ module parse_tb;
         directed(f, " HTTP/1.1\r\n\r\n", 32, 1);
       end
     end
+
+    // a body that the look-ahead ends at lane 0, then a chunked message whose chunk ends in the same
+    // word, so a third pass follows the message outcome that the first pass kept
+    for (int variant = 0; variant < 2; variant++) begin
+      f = 330 + 2 * variant;
+      directed(f, "POST / HTTP/1.1\r\nContent-Length: 33\r\n\r\n", 32, 0);
+      directed(f, body_bytes(32), 32, 0);
+      directed(f, {"b", "a\r\nTransfer-Encoding:\r\n\r\n1\r\nz\r\n"}, 32, 0);
+      if (variant == 1) directed(f + 1, "GET / HTTP/1.1\r\n\r\n", 32, 1);
+      directed(f, "0\r\n\r\n", 32, 1);
+    end
   endfunction
 
   // drive a word and wait for it to be accepted
