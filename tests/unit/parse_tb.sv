@@ -1047,6 +1047,11 @@ module parse_tb;
     directed(192, "POST / HTTP/1.1\r\nContent-Length: 40\r\n\r\n", 32, 0);
     directed(192, body_bytes(32), 32, 0);
     directed(192, body_bytes(4), 32, 1);
+    // the same without tlast, so that the short word's state is seen in the word after it
+    directed(193, "POST / HTTP/1.1\r\nContent-Length: 40\r\n\r\n", 32, 0);
+    directed(193, body_bytes(32), 32, 0);
+    directed(193, body_bytes(4), 32, 0);
+    directed(193, {body_bytes(4), "GET / HTTP/1.1\r\n\r\n"}, 32, 1);
 
     // a start line open across words and ended by tlast, with another flow at once, the same
     // flow at once and a gap behind it (I12)
