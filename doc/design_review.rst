@@ -543,10 +543,12 @@ These were found by reasoning and by placing the revised front's units, after th
        After the reductions of rows I1 and I4 and three in stage 2 it takes 16,786 um2, still 2.26
        times the budget.
      - serious
-     - None yet. Stages 2 to 4 with the input and pass registers take 7,983 um2 and the lane stage
-       6,472 um2, so the table must shrink to about half its width and the lane stage must build
-       on stage 2's line facts rather than find the lines again.
-     - run r26; signoff/pending, row front-area
+     - None. Run r27f took out the restart outcomes that no pass reads and reached 16,218 um2, 2.19
+       times the budget, in the third of three attempts. The table cannot be halved, because the
+       outcomes after chunk data must be held twice, and carrying stage 2's searches to the lane
+       stage costs more than forming them again. The parts that do not depend on the table (stages 0
+       to 3, the loops and the stage-6 outputs) take 8,208 um2, above the budget alone.
+     - runs r26 and r27f; signoff/pending, row front-area
 
 Review of the input register as the skid
 ----------------------------------------
@@ -554,9 +556,12 @@ Review of the input register as the skid
 Rows I1 and I4 changed the front's plan, so the change was reviewed by a reviewer who had no
 part in it and was given the requirements, the plan, the specification's sections Pipeline,
 Parser front and Flow state, and rows I1 to I5. The reviewer worked the cases through the
-written plan cycle by cycle and read neither the parser model nor its tests, so none of these
-rows is yet known to fail or pass on the model. None of the fixes is built. The design itself
-keeps the serial front, which none of these rows touches.
+written plan cycle by cycle and read neither the parser model nor its tests. Run r27f then wrote
+a directed case for each row into the parser unit test, checked against the reference model.
+The model of run r26 already passed the cases of rows I6 to I9, I11 and I12, and models with the
+faults of rows I6 to I11 planted in them fail. Row I10 was fixed in the model by run r27f.
+The specification now states every fix. The design itself keeps the serial front, which none of
+these rows touches.
 
 .. list-table::
    :header-rows: 1
@@ -576,8 +581,10 @@ keeps the serial front, which none of these rows touches.
      - Stage 5 keeps its own flow ID and entry, loaded when a word enters the loop, for the bypass
        compare and the entry write, and the stage-6 register gets a word part (byte count, flow
        ID, entry, ``tlast``) that loads at a first pass.
-     - not written: a directed case with that stream against the reference model, and a word
-       tag compared between the input, pass and stage-6 registers at every pass
+     - the model of run r26 has the fix, and run r27f tests it: the parser unit test's cases of a
+       later pass with another flow's word behind it at once, in two layouts, which a model that
+       takes the flow from the input register during a later pass fails; no word tag is compared
+       between the registers
    * - I7
      - The same stream with B laid out differently. A later pass's start for the lane stage is
        formed from the table facts (nodes, blocks) in the input register, which hold B's, so
@@ -587,8 +594,9 @@ keeps the serial front, which none of these rows touches.
      - The stage-6 word part also holds the table facts that the lane stage's facts read, or
        those facts are formed from the stage-6 register's bytes. Row I5's figures must count
        those flops.
-     - not written: the stream with B of another flow, of the same flow and a gap instead of B,
-       compared descriptor by descriptor
+     - the model of run r26 has the fix, and run r27f tests it: the same stream with B of another
+       flow, of the same flow, and gaps of one and two cycles instead of B, compared lane by lane
+       with the reference; a model that forms the facts from the input register fails
    * - I8
      - Flow 4 enters in CDATA_LF with LF, ``1B`` CRLF and 27 data bytes in lanes 5 to 31. The
        pass stops at lane 31 and a later pass selects the outcome after lane 31, which the pass
@@ -598,8 +606,10 @@ keeps the serial front, which none of these rows touches.
      - serious
      - The outcomes after lane 31 are constants (CDATA_CR or MSG, no stop, no tail, no events),
        or a region that ends at the last valid lane ends the pass with no further pass.
-     - not written: a chunk that opens and ends in one word with its end at every lane up to 31,
-       in full and short words, and the counter-valued body ending at lane 31
+     - the model of run r26 has the fix, and run r27f tests it: the row's word, a chunk that opens
+       and ends in one word with its end at every lane from 4 to 31 in full and short words, and a
+       body whose value is in the counter ending at lane 31; a model that starts another pass after
+       a region end at the last lane fails
    * - I9
      - A needs a second pass, no word follows at edge 1, B (flow 6) at edge 2. At edge 7 the
        empty input register loads B while stage 4 holds it, and at edge 8 loads B again, so B is
@@ -608,16 +618,19 @@ keeps the serial front, which none of these rows touches.
      - One rule from registers: stage 4 holds only for a downstream hold, or while a later pass
        runs with a word already in the input register, and the input register loads exactly
        when stage 4 advances.
-     - not written: that stream and an almost-full descriptor FIFO on a bubble, with the entry
-       count assertion; the state cache model with its skid rebuilt as the input register
+     - the model of run r26 has the fix, and run r27f tests it: that stream with bubbles of one and
+       two cycles, with and without a hold from stage 6 during the bubble, which a model that loads
+       the empty input register while stage 4 holds fails; the unit test has no entry count, and the
+       state cache model was not rebuilt with the input register as its skid
    * - I10
      - The pieces are written at the word's last pass, but whether a pass is the last is the
        loop's ``more``, which may reach only the loop's own registers. Deferring the write a
        cycle writes the next flow's state or lands after the next same-flow word's lookup.
      - minor
      - Write the pieces at every pass, so that the last write is the final state.
-     - not written: a state cache model copy that writes at every pass and asserts that no word
-       starts from an intermediate write
+     - fixed in the model (run r27f, step 2): every pass writes, and the parser unit test and ``make
+       bench-revised`` pass with same-flow words right behind words of several passes; the state
+       cache model copy was not written; a model that writes at the first pass only fails
    * - I11
      - The look-ahead rule and the state cache's entry count still name the 4/5 skid. Read
        literally, the look-ahead of a word's first pass takes its own bytes as the next word's
@@ -626,7 +639,10 @@ keeps the serial front, which none of these rows touches.
      - minor
      - Both rules restated with the waiting word in the input register. The reviewer's count
        with that rule is still at most seven other flows, so 11 entries hold.
-     - not written: that body case; ``make model``
+     - the look-ahead rule restated in the specification (Stage 5 loops) and the row's body case,
+       with and without ``tlast``, in the parser unit test (run r27f), which a model whose
+       look-ahead takes the word's own bytes fails without ``tlast``; the entry count in the
+       specification's Flow state still names the 4/5 skid, and ``make model`` was not run
    * - I12
      - Stage 6 runs a cycle after the pass, when the loop registers may hold the next flow's
        state, but needs the word's final first-line data and pending-line type (flow 3 carries
@@ -636,4 +652,6 @@ keeps the serial front, which none of these rows touches.
      - minor
      - Register the first-line loop's next value, the pending-line type and the selected
        first-line results with the pass start.
-     - not written: that stream, with variants of the same flow and a gap
+     - the model of run r26 has the fix, and run r27f tests it: that stream with another flow, the
+       same flow and a gap of one cycle behind it; stage 6 forms the connection end from the
+       registered pass start and reads no loop register

@@ -492,16 +492,17 @@ The table's parts and their widths before synthesis removes constant bits:
 Part                                                          Entries  Bits
 ============================================================= ======== =====
 next value and first error of an open first line, per control 26       156
-first-line summaries, per carried name, digit and start code  77       430
-first-line digits, rooms and fits                                      200
+first-line summaries, per carried name, digit and start code  77       420
+first-line digits, rooms and fits                                      205
 first-block outcomes, per anchor and first-block kind         16       548
 restart outcomes, per lane and restart state                  64       2,112
 region values                                                 14       672
 line tails                                                    4        36
 ============================================================= ======== =====
 
-Only the first row is held per control value. The restart outcomes are half the table, and they
-are needed twice (Passes after a region end), so the table's width is set by them.
+Only the first row is held per control value. The restart outcomes are half the table. Those
+after chunk data are held twice and those after a body once (Passes after a region end), so the
+table's width is set by them.
 
 The first block's own facts are whether it ends with an empty line of section HEADERS or
 TRAILERS, the chunked and Content-Length bits that its lines set before that empty line, whether
@@ -588,16 +589,22 @@ no tail, no events). A Content-Length body whose value is word data and which en
 word does not end a pass (Word tables). Every other region end costs one cycle, which the
 throughput rule grants (*l7p_slice design review*, row P5, for a body).
 
-Stages 3 and 4 resolve a pass from every lane for both fixed states, so a later pass is a 62-way
-select by a one-hot register of lane and state. A region that a later pass opens takes its value
-from the word's digits.
+Stages 3 and 4 resolve a pass from every lane for both fixed states. A later pass opens a region
+only from the word's digits, and a body of word data either ends within the word, where it is
+chained, or does not end in it. So a later pass ends only chunk data, and only a first pass ends
+a body before the word's last lane: at the look-ahead's lane, or at the end of a body whose value
+is in the counter. Both lanes follow from registers and the table early in the first pass, which
+selects the outcome of the message after that body from the input register. A later pass is then
+a select of the outcomes after chunk data by a one-hot register of lane, or of that one message
+outcome.
 
 Stage 5 has two registers for a word's tables. The input register takes the next word's tables,
 with the pieces that stage 4 looked up for it, exactly when stage 4 advances. The pass register
-takes, when a word's first pass runs, what its later passes read: the restart outcomes after
-lanes 0 to 30, the region entries of the word's Content-Length value and of the chunk-size lines,
-and the line tails. Whether a later pass follows is known only at the end of the first pass,
-while the next word leaves stage 4 at that edge, so both registers must hold restart outcomes.
+takes, when a word's first pass runs, what its later passes read: the outcomes after chunk data
+that ends at lanes 0 to 30, the one message outcome, the region entries of the word's
+Content-Length value and of the chunk-size lines, and the line tails. Whether a later pass
+follows, and after which chunk, is known only at the end of the first pass, while the next word
+leaves stage 4 at that edge, so both registers must hold the outcomes after chunk data.
 
 The stage-6 register holds the pass start and the word part that later passes read: the word,
 its byte count, its flow ID and ``tlast``. Its word part loads at a first pass from the input
@@ -687,11 +694,12 @@ total                                                       8,208.4
 =========================================================== ========
 
 The input register, the pass register and the lane register with the logic that feeds them add
-8,341.6 um2. The restart outcomes are half the table and must be held twice, because the next
-word leaves stage 4 at the edge at which the first pass decides whether a later pass follows. A
-form without later passes would have to select a restart outcome by a lane that the loop computes
-in the same cycle, which the loop's budget does not allow. So the front does not fit at any table
-width, and the design keeps the serial front.
+8,341.6 um2 to these. In the form of this section they take 8,091.2 um2, and the front takes
+16,218 um2 (run r27f), 2.19 times its budget. The outcomes after chunk data must be held twice,
+because the next word leaves stage 4 at the edge at which the first pass decides whether a later
+pass follows. A form without later passes would have to select a restart outcome by a lane that
+the loop computes in the same cycle, which the loop's budget does not allow. So the front does
+not fit at any table width, and the design keeps the serial front.
 
 Flow state
 ----------
