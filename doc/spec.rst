@@ -591,12 +591,12 @@ throughput rule grants (*l7p_slice design review*, row P5, for a body).
 
 Stages 3 and 4 resolve a pass from every lane for both fixed states. A later pass opens a region
 only from the word's digits, and a body of word data either ends within the word, where it is
-chained, or does not end in it. So a later pass ends only chunk data, and only a first pass ends
-a body before the word's last lane: at the look-ahead's lane, or at the end of a body whose value
-is in the counter. Both lanes follow from registers and the table early in the first pass, which
-selects the outcome of the message after that body from the input register. A later pass is then
-a select of the outcomes after chunk data by a one-hot register of lane, or of that one message
-outcome.
+chained, or does not end in it. So a later pass ends only chunk data, and only a first pass ends a
+body before the word's last lane: at the look-ahead's lane, or at the end of a body whose value is
+in the counter. Neither lane waits for the pass's choice of outcome, so the first pass selects the
+outcome of the message after that body from the input register beside the loops, and the pass
+register keeps that outcome alone. A later pass is then a select of the outcomes after chunk data
+by a one-hot register of lane, or of that one message outcome.
 
 Stage 5 has two registers for a word's tables. The input register takes the next word's tables,
 with the pieces that stage 4 looked up for it, exactly when stage 4 advances. The pass register
@@ -678,7 +678,7 @@ may take 7,417 um2 by that measure. The same script measures the revised front a
 flops and logic to the registers that they feed.
 
 The parts that every form of this section needs, whatever the width of its table, already exceed
-that budget. On the front of run r26 they are:
+that budget. On the front of run r26, measured in run r27f, they are:
 
 =========================================================== ========
 Part                                                        um2

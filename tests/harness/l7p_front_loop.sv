@@ -695,9 +695,9 @@ module l7p_front_loop
   end
 
   // Only a first pass can end a body before the word's last lane, at the look-ahead's lane or at
-  // the end of a body whose value is in the counter, and both lanes follow from registers early in
-  // the pass. The message after it is selected here for the pass register, so that register keeps
-  // one message outcome rather than one for every lane.
+  // the end of a body whose value is in the counter, and neither lane waits for the pass's choice.
+  // The message after it is selected here for the pass register, so that register keeps one
+  // message outcome rather than one for every lane.
   always_comb begin
     logic [4:0] lane;
     lane = region_end ? ends_lane : region_lane;

@@ -45,7 +45,7 @@ front=$(ls tests/harness/l7p_front_*.sv | grep -v -e _pkg.sv -e _top.sv)
 packages="rtl/l7p_pkg.sv tests/harness/l7p_front_pkg.sv tests/harness/l7p_front_blocks_pkg.sv tests/harness/l7p_front_lanes_pkg.sv"
 bench="model/l7p_model_pkg.sv tb/l7p_bench_pkg.sv tb/l7p_tb.sv"
 
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   --x-initial unique --x-assign unique -j 3 -Itb -Imodel -Irtl --top-module l7p_tb -Mdir "$out/obj" -o bench \
   "$cells" rtl/macro_models/*.sv $packages $design $front tests/unit/front_units.sv $bench > "$out/build.log" 2>&1 || {
   tail -n 20 "$out/build.log"
