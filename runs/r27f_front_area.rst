@@ -108,7 +108,9 @@ After each step the parser unit test passed on the units (``REVISED=units``), an
 and 3, which change the loop, also with the loop on reference tables (``REVISED=1``), each on 3
 seeds of 4,000 random words with the directed and review cases. ``make bench-revised`` passed all 11 runs with ``lost_cycles`` 0 and
 ``latency_cycles`` 10. ``make unit`` passed in full on 342984d, the design's serial front
-included, whose parser unit test now runs the review cases too.
+included, whose parser unit test now runs the review cases too. From 9bb3b83 on, ``make
+bench-revised`` runs with Verilator's assertions on, and its 11 runs pass with them, so step 3's
+assertion also holds on the bench's traffic.
 
 .. list-table::
    :header-rows: 1

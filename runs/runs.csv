@@ -26,4 +26,4 @@ r23_routed_present_netlist,2026-12-26,"342b3ea (RTL of r21 and stages of r12 and
 r24_clock_tree_clusters,2026-12-26,28da018 (clock tree stage; fb43d85 shortens its comments) and 4544a81 (routing stage) on the placed database of r23,global route (trial t7; not routed),-11339.2 ps on global routes,-25672307.0 ps on global routes,+5.1 ps after the routing stage's repair,0 at 43.06% of tracks,,26222 um2 with macros after global routing,"gate clusters of 8 within 20 um, gates and leaves dealt to the nearest cluster buffer with room for 40 fF of clock pins, fourth level doubled, balance at the measured step; on a fresh global route at SS clock pins 283.1 to 338.5 ps (skew 55.4 ps; r23 329.8 to 434.3 ps and 104.5 ps), tree slew at most 68.9 ps at SS with 4 pins over 60 ps and 64.1 ps at TT with 2 (r23 145.2 ps, 41 and 141.8 ps, 19); 1208 clock delay buffers (r23 6348); insertion, skew and slew targets still missed; detailed route not run"
 r25_grid_hot_spots,2026-12-26,a2560f0 (grid stage) on the synthesized netlist and floorplan of r23,global route (not routed),-11122.8 ps on global routes (r23 -11176.1),-25278712.3 ps on global routes,+5.0 ps after the routing stage's repair,0 at 42.86% of tracks (r23 0 at 42.28%),,26674 um2 with macros after global routing,"M5 at half pitch outside the pass-through column and strap pairs beside every macro edge that faces rows; flow's drop estimate on the tree database VDD 2.02% VSS 1.42% at 169.0 mW (r23 2.27% 2.26% at 168.8 mW), on the global route database 2.15% and 1.42% at 183.0 mW; detailed route, DRC and sign-off's ir not run"
 r26_front_area,2026-12-26,"ee07f4c to 0088c25 (model and audit), 5dbf1d4 and d6277dd (harnesses)",synthesis of the front alone at each step; placement and timing repair of the loop and stage 2 harnesses,+69.6 ps loop harness at SS with 5% OCV (repair aimed 150 ps beyond the clock; +71.8 ps on 342b3ea),0,,,,16786 um2 front alone with scan flops (18234 on 342b3ea; budget 7417),"second attempt at front-area: pass register in place of the 4/5 skid, lane classes formed again in stages 2 and 3, chunk sizes by groups of three lanes and only the open line's name code and digit count in stage 2, word for later passes from the stage-6 register; 12876 flops (15559); parser unit test and make bench-revised pass at every step; stage 2 harness +106.6 ps with the classes formed in stage 2 (+150.2 ps before); still 2.26 times the budget"
-r27f_front_area,2026-12-27,"27fd541 (specification); 909014a, 696533f and 342984d (model); dfc7717 and d2538d7 (tests)",synthesis of the front alone at each step; placement and timing repair of the loop harness,+36.6 ps loop harness at SS with 5% OCV (repair aimed 150 ps beyond the clock; +69.6 ps on 529cdd6),0,,,,16218 um2 front alone with scan flops (16890 on 529cdd6; budget 7417),"third and last attempt at front-area: a look-ahead region end takes a pass of its own so the first pass reads no restart outcome, every pass writes its pieces (row I10), the pass register keeps the chunk restarts and one message outcome; 11908 flops (12876); parser unit test, make unit and make bench-revised pass (lost_cycles 0, latency_cycles 10); directed cases for rows I6 to I12, which planted faults of rows I6 to I11 fail; the parts that do not depend on the table take 8208 um2, above the budget alone; still 2.19 times the budget"
+r27f_front_area,2026-12-27,"27fd541 (specification); 909014a, 696533f and 342984d (model); dfc7717, d2538d7 and 9bb3b83 (tests)",synthesis of the front alone at each step; placement and timing repair of the loop harness,+36.6 ps loop harness at SS with 5% OCV (repair aimed 150 ps beyond the clock; +69.6 ps on 529cdd6),0,,,,16218 um2 front alone with scan flops (16890 on 529cdd6; budget 7417),"third and last attempt at front-area: a look-ahead region end takes a pass of its own so the first pass reads no restart outcome, every pass writes its pieces (row I10), the pass register keeps the chunk restarts and one message outcome; 11908 flops (12876); parser unit test, make unit and make bench-revised pass (lost_cycles 0, latency_cycles 10); directed cases for rows I6 to I12, which planted faults of rows I6 to I11 fail; the parts that do not depend on the table take 8208 um2, above the budget alone; still 2.19 times the budget"
