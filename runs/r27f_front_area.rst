@@ -197,14 +197,15 @@ threads). The lines of 342984d::
      - 7,392
      - 6,310
 
-The run on 529cdd6 gives run r26's figures exactly. On 342984d the worst path is step 3's new
-one, from the loop's first-line data through the counter body's end lane and the 32-way select
-of the message outcome into the pass register, which is not a loop. The next two end at the
-harness's capture of the counter that the pass writes, which is the count loop's own next value
-(+36.9 and +39.0 ps, 855.7 ps of arrival), so the count loop is at least 30 ps slower than on
-529cdd6. Step 1 adds the region-end pass to its selects, but the two paths were not compared
-cell by cell. All three meet the clock, but
-the repair no longer reaches its aim, and the arrival stays far above the budget of 600 ps.
+The run on 529cdd6 gives run r26's figures exactly, and its three worst paths start at the one-hot
+restart register of the first pass (``loop.restart_first[14]``), which step 1 removed. On 342984d
+the worst path is step 3's new one, from the loop's first-line data through the counter body's end
+lane and the 32-way select of the message outcome into the pass register, which is not a loop. The
+next two end at the harness's capture of the counter that the pass writes, which is the count
+loop's own next value (+36.9 and +39.0 ps, 855.7 ps of arrival), so the count loop is at least 30
+ps slower than on 529cdd6. Step 1 adds the region-end pass to its selects, but the two paths were
+not compared cell by cell. All three meet the clock, but the repair no longer reaches its aim, and
+the arrival stays far above the budget of 600 ps.
 
 Review rows I6 to I12
 ~~~~~~~~~~~~~~~~~~~~~
