@@ -195,7 +195,10 @@ $(BUILD)/7_route.odb: $(BUILD)/stamps/route
 # again, in the routing stage's session
 eco: $(BUILD)/7_2_eco.odb
 $(BUILD)/7_2_eco.odb: $(BUILD)/7_route.odb
-	test -s $@
+	@test -s $@ || (echo "no ECO database: the routing session stopped after detailed routing; remove $< and make route again"; exit 1)
+
+# a stop in the routing session's ECO stage keeps the detailed route that it saved
+.PRECIOUS: $(BUILD)/7_route.odb
 
 final: $(BUILD)/8_final.odb
 $(BUILD)/8_final.odb: $(BUILD)/stamps/final
