@@ -199,13 +199,15 @@ proc electrical_nets {file} {
         incr lines
         set name [lindex [split [string trim $line]] 0]
         set pin [get_pins -quiet $name]
-        if {$pin eq ""} {
-            set pin [get_ports -quiet $name]
+        if {$pin ne ""} {
+            dict set nets [sta::sta_to_db_net [get_nets -of_objects $pin]] 1
+            continue
         }
-        if {$pin eq ""} {
+        set port [[ord::get_db_block] findBTerm $name]
+        if {$port eq "NULL"} {
             error "electrical report pin $name not found"
         }
-        dict set nets [sta::sta_to_db_net [get_nets -of_objects $pin]] 1
+        dict set nets [$port getNet] 1
     }
     close $fh
     set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
