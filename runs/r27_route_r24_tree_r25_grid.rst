@@ -24,8 +24,8 @@ grid, placement              4 min      r25 grid; placed WNS -10,229.2 ps, 24,91
 clock tree                   4 min      slew at most 73.7 ps on placement wires, hold +5.6 ps
 global route                 35 min     0 overflow at 42.97% of tracks, WNS -10,749.3 ps,
                                         hold +5.1 ps, 0 slew and 0 capacitance violations
-detailed route               1 h 46 min 25 markers after ten passes (22 shorts, 3 spacing),
-                                        peak 47.5 GB on 12 threads, up to 11 GB swapped
+detailed route               1 h 46 min 25 markers after ten passes (22 shorts, 3 spacing,
+                                        M2 and M3), 47.5 GB peak, up to 11 GB swapped
 ECO repair (same session)    7 min      1,526 slew and 3 capacitance violations to 425 and 3,
                                         hold -14.5 ps to +5.1 ps, 472 cells new or resized
 ECO incremental route        stopped    pin access again (6 min 54 s), first pass at 50%
