@@ -18,34 +18,31 @@ The design is not signed off. The last full run is r09: `make signoff` from a cl
 into an empty build folder built every stage to a routed, ECO-repaired and filled GDS and ran
 the full `signoff` in the modes `func`, `shift` and `bist`, with the verdict SIGNOFF OPEN (22
 checks passed, every failing item of routing, ir, slack, clocks and electrical listed in
-signoff/pending). The layout figures below are those of r08 and r09, on the RTL frozen at
-01d0fde. Later commits change the extractor's RTL (run r14), the pipeline after stage 5 and
-the paths outside the parser front (run r21), the clock tree and routing stages (runs r11 and
-r17) and the floorplan, grid and placement stages (run r12), none of which has been through a
-full run yet.
+signoff/pending). The signed-off layout figures below are those of r08 and r09, on the RTL frozen at
+01d0fde. Later commits change the extractor's RTL (run r14), the pipeline after stage 5 and the
+paths outside the parser front (run r21), and the floorplan, grid, placement, clock tree and
+routing stages (runs r12, r17, r24, r25 and r27). Runs r23 and r27 routed the present netlist
+with those stages, but neither has been through fill and sign-off.
 
 The main miss is setup: the design's parser front is still the serial chain of 32 byte steps in
 stage 5, which misses the core clock by about 10 ns. The revised front of the specification
-(*l7p_slice specification*, Parser front) is now built from its units and checked against the
-specification's machine: stage 2's line facts (run r15), the first-line summaries and the
-blocks of stages 3 and 4 (runs r18 and r19), the exact stage-5 loops (run r15) and the lane
-stage (run r20). Joined in place of the serial front (run r22) it passes the bench, 15 of 15
-with `lost_cycles` 0 and `latency_cycles` 10, and the parser unit test. But with the rest of the
-slice its cells fill 84.2% of the fixed core against the cap of 60%, so global placement refuses
-it, and placed at a larger trial outline every one of its stages still misses by 0.8 to 1.7 ns
-before timing repair (-1,666.3 ps in func). The design therefore keeps the serial front, the
-revised front stays a parser model under tests (`make bench-revised`), and signoff/pending lists
-the area as front-area. A second attempt (run r26) measured the front alone by one synthesis at
-18,233.7 um2 against a budget of 7,417 um2 for it (the cap less the rest of the slice), and took
-it to 16,786.3 um2 with the specification's pass register in place of the 4/5 skid, smaller
-stage-2 results, less open-line data and later passes read from the stage-6 register, with the
-parser unit test and `make bench-revised` still passing. That is still 2.26 times the budget. The
-cause is the front's form, which computes the pass for every control value and every restart
-lane ahead and finds the word's lines again in the lane stage, so a third attempt needs a table
-about half as wide and a lane stage built on stage 2's line facts. A fresh review of the input
-register as the skid found seven faults in the written plan (design review, rows I6 to I12).
-None of them touches the design's serial front, and their fixes are not built nor their tests
-written.
+(*l7p_slice specification*, Parser front) is built from its units and checked against the
+specification's machine (runs r15 and r18 to r20), and joined in place of the serial front (run
+r22) it passes the bench, 15 of 15 with `lost_cycles` 0 and `latency_cycles` 10. But it does not
+fit the fixed outline, and three attempts have now missed (signoff/pending, row front-area). With
+the rest of the slice its cells fill 84.2% of the core against the cap of 60% (run r22). Measured
+alone by one synthesis against a budget of 7,417 um2 for the front (the cap less the rest of the
+slice), the second attempt reached 16,786.3 um2 (run r26) and the third 16,218.3 um2 (run r27f),
+2.19 times the budget. The cause is the form itself: the parts that do not depend on the control
+table (the input skid, the word registers, stages 2 and 3, the stage-5 loops and the stage-6 lane
+outputs) take 8,208.4 um2 alone, and only 156 of the table's 4,149 bits are held per control
+value, so no narrower table can bring it within the budget. The design therefore keeps the serial
+front, the revised front stays a parser model under tests (`make bench-revised`), and closure
+goes on from the serial front's netlist. The third attempt also wrote a directed case for each
+of the seven faults found by the review of the input register as the skid (design review, rows
+I6 to I12); one of them (I10, a cache write that depended on the loop's `more`) was a fault of
+the model and is fixed there, and the others were faults of the written plan only. The third
+form was not itself reviewed.
 
 Run r21 brought the pipeline after stage 5 to the specification's table (a lane register at
 stage 6, the extractor at stages 7 and 8 writing the descriptor FIFO directly, the state cache at
@@ -55,26 +52,21 @@ which now meet the clock at placement. The extractor's ranking (-1,269.5 ps), it
 the descriptor FIFO (-518.8 ps) and the event counters (-388.5 ps) still miss in the whole
 design, where synthesis deepens every path towards the serial front's chain (run r14).
 
-Run r23 took the present netlist with the stages of r12 and r17 through detailed routing and
-the ECO stage, the first routed layout since r09. Its routed wires show where the remaining
-layout classes stand: on the extracted wires the core clock's skew is 70.5 ps and its insertion
-397.2 to 467.7 ps, 81 tree pins exceed 60 ps of slew at SS (worst 281.2 ps), 5,059 pins break
-the slew limit and 34 the capacitance limit before the ECO stage's repair, and hold is -12.7 ps
-before repair and +5.4 ps after it. The worst slew nets are synthesis buffer trees of
-``BUFx2`` drivers whose ten or eleven loads spread about 120 um across the context bank region
-and whose routed wires carry about 87 fF, three to four times what their half-perimeter
-predicts, so the placement estimate passes them.
-
-Run r24 rebuilt the clock tree's clusters by clock pin load (a cluster of twelve ``ICGx8DC``
-gates carried about 70 fF on one buffer) and balanced it in steps measured from the delay cells'
-own delay. On r23's placement and a fresh global route, insertion is 283.1 to 338.5 ps (r17's
-tree: 329.8 to 434.3 ps), skew 55.4 ps (104.5 ps), and the worst tree pin slew 68.9 ps at SS
-with 4 pins over 60 ps (145.2 ps, 41), with 1,208 delay cells in place of 6,348 and hold met.
-All three targets still miss, because the tree reaches 99% of the flops only by 313.5 ps through
-seven LVT cells. Run r25 fixed the grid at the hot spots' cause: strap pairs beside every macro
-edge that faces rows, not only pin edges, and M5 at half pitch outside the pass-through column.
-The flow's own drop estimate on the tree database falls from 2.27% and 2.26% to 2.02% and 1.42%
-(VDD and VSS), with no overflow. Neither r24 nor r25 has been routed in detail.
+Run r27 routed the present netlist with the clock tree of run r24 (clusters bounded by clock pin
+load, balance steps measured from the delay cells) and the grid of run r25 (strap pairs beside
+every macro edge that faces rows, M5 at half pitch outside the pass-through column). On its
+routed wires, against run r23 with r17's tree: insertion 319.9 to 391.5 ps (397.2 to 467.7 ps),
+skew 71.5 ps (70.5 ps), worst tree pin slew 157.7 ps at SS with 42 pins over 60 ps (281.2 ps,
+81), and 1,526 slew misses with the worst at 456.8 ps (5,059, over 1 ns). The global route stage
+now repairs the nets that break a limit on the global routes, which leaves none there, and every
+pin that still breaks the slew limit after detailed routing stood at 60% to 100% of it on the
+global routes, so that repair needs a margin. Hold before the ECO stage's repair is +19.4 ps at
+SS, +1.0 ps at TT and -14.5 ps at FF, and +5.1 ps at SS and FF after it. The flow's drop
+estimate gives 2.02% and 1.41% (VDD and VSS) at 177.6 mW. The ECO stage now runs in the routing
+session so that the router can route the changed nets from the routes that it holds, but its
+first pass ran at the pace of a full route and was stopped, and stopping make removed the routing
+stage's database (the Makefile now keeps it). Fill, GDS and sign-off were therefore not run on
+r27, and the last sign-off figures are still those of r09.
 
 Run r12 moved the reset pin near the three reset-gated outputs and timed their reset paths
 between the port budgets, and blocked the first tracks beside macro edges where r08's M2 marker
@@ -94,21 +86,24 @@ f9e0f49 on r09's final database, and of 87056c2 for shift), run r12 (floorplan, 
 stages on r09's synthesized netlist, through the clock tree), runs r13, r15 and r18 to r20 (units
 alone), run r21 (the back end), run r22 (the revised front integrated), run r23 (the present
 netlist, 342b3ea, through detailed routing and the ECO stage's repair), runs r24 and r25 (clock
-tree and grid stages of 4544a81 and a2560f0 on r23's placement, through global routing) and run
-r26 (the front model alone).
+tree and grid stages of 4544a81 and a2560f0 on r23's placement, through global routing), runs r26
+and r27f (the front model alone, 529cdd6 and 342984d), run r27 (the present netlist with the
+stages of 4b97fad through detailed routing and the ECO stage's repair, its own checks on the
+routed wires) and run r27h (the interface, integration and virus documents against the RTL and
+bench of 529cdd6, with four directed cases).
 
 | Target | Limit | Measured | Where | State |
 |---|---|---|---|---|
-| core clock setup at SS, func and bist | 943.4 ps, WNS >= 0 (-47 ps at placement) | WNS -9,972 ps placed, -10,853 ps on global routes, -11,071 ps at sign-off (6,555 of 27,964 endpoints); placed WNS -10,029.9 ps with the present RTL and stages; -1,666.3 ps placed with the revised front at a trial outline, before timing repair | r07, r08, r09; CI rehearsal of 6c3c177; r22 | open: serial parser front in stage 5 (r06); the revised front does not fit the outline |
-| hold at SS, TT, FF | >= 0 | -56.8 ps SS (23 endpoints), -101.9 ps TT (125), -129.0 ps FF (411), at sign-off; +5.0 ps after the routing stage's repair on global routes with r11's tree and locked legalization; -12.7 ps on the routed wires of r23 before the ECO stage's repair, +5.4 ps after it (SS and FF) | r08, r09; r11; r23 | open: not yet through a full run |
+| core clock setup at SS, func and bist | 943.4 ps, WNS >= 0 (-47 ps at placement) | WNS -9,972 ps placed, -10,853 ps on global routes, -11,071 ps at sign-off (6,555 of 27,964 endpoints); placed WNS -10,029.9 ps with the present RTL and stages; -1,666.3 ps placed with the revised front at a trial outline, before timing repair; -11,131.6 ps on r27's routed wires | r07, r08, r09; CI rehearsal of 6c3c177; r22; r27 | open: serial parser front in stage 5 (r06); the revised front does not fit the outline |
+| hold at SS, TT, FF | >= 0 | -56.8 ps SS (23 endpoints), -101.9 ps TT (125), -129.0 ps FF (411), at sign-off; +5.0 ps after the routing stage's repair on global routes with r11's tree and locked legalization; -12.7 ps on the routed wires of r23 before the ECO stage's repair, +5.4 ps after it (SS and FF); on r27's routed wires +19.4 ps SS, +1.0 ps TT, -14.5 ps FF (3 scan inputs) before the ECO stage's repair, +5.1 ps at SS and FF after it | r08, r09; r11; r23; r27 | open: not yet through a full run |
 | output budget of the reset-gated valid | 420 ps | `core_rst_n` to `m_axis_data_tvalid` -458.6 ps at SS at sign-off; +58.1 ps (and +34.0 ps to `s_axis_tready`, +111.7 ps to `m_axis_desc_tvalid`) on r12's clock tree database, placement wires | r08, r09; r12 | open: not yet through a full run |
 | clock pulse width | >= 0 | -46.8 ps at SS on one flow-state cache flop | r08, r09 | open |
-| clock skew and insertion at SS | under 30 ps, under 300 ps | 410.4 ps and 333.5 to 743.9 ps on extracted wires (own check); 80.6 ps and 297.7 to 378.3 ps on a fresh global route with r17's tree, not yet routed; 70.5 ps and 397.2 to 467.7 ps on r23's routed wires (r17's tree, present netlist); 55.4 ps and 283.1 to 338.5 ps with r24's tree on a fresh global route | r08, r09; r17; r23; r24 | open: insertion over 300 ps |
-| scan shift setup at SS | 10 ns | WNS -2,015 ps at sign-off (the functional paths of the parser front, timed into the scan flops' data pins) | r08, r09 | open |
+| clock skew and insertion at SS | under 30 ps, under 300 ps | 410.4 ps and 333.5 to 743.9 ps on extracted wires (own check); 80.6 ps and 297.7 to 378.3 ps on a fresh global route with r17's tree, not yet routed; 70.5 ps and 397.2 to 467.7 ps on r23's routed wires (r17's tree, present netlist); 55.4 ps and 283.1 to 338.5 ps with r24's tree on a fresh global route; 71.5 ps and 319.9 to 391.5 ps on r27's routed wires (r24's tree) | r08, r09; r17; r23; r24; r27 | open: skew over 30 ps, insertion over 300 ps |
+| scan shift setup at SS | 10 ns | WNS -2,015 ps at sign-off (the functional paths of the parser front, timed into the scan flops' data pins); -2,075.0 ps on r27's routed wires (project's timing script) | r08, r09; r27 | open |
 | port-register skew at SS | 5% of the period (47.2 ps) | 154.6 ps (137 of 2,342 port registers over) | r08, r09 sign-off | open |
-| clock slew, every corner | 60 ps | 492.6 ps at TT at a flow-state cache flop (259 of 13,114 clock pins over); 106.3 ps at TT and 108.9 ps at SS at tree pins on a fresh global route with r17's tree (18 and 30 pins over); 281.2 ps at SS and 279.0 ps at TT at tree pins on r23's routed wires (81 and 58 pins over); 68.9 ps and 64.1 ps with r24's tree on a fresh global route (4 and 2 pins over) | r08, r09 sign-off; r17; r23; r24 | open |
-| slew and capacitance | Liberty limits (320 ps, 92.16 fF) | 2,887 pins over slew (worst 2.97 ns), 22 over capacitance, at SS; 5,059 over slew and 34 over capacitance on r23's extracted wires before the ECO stage's repair, 1,374 and 7 after it | r08, r09; r23 | open |
-| static IR at the virus power | <= 2.4% per rail (3% at 1.25 times) | VDD 2.66%, VSS 2.50% at 101.5 mW (TT, virus window; 34.0 mW of it the stated SRAM power, an assumption); the project's report gives 2.56% and 2.44%, and 3.19% and 3.05% at 1.25 times; the flow's own estimate on the tree database 2.27% and 2.26% with r12's grid, 2.02% and 1.42% with r25's (169 mW with every output toggling in half the cycles) | r08, r09 sign-off; r09 hand-off reports; r23, r25 | open |
+| clock slew, every corner | 60 ps | 492.6 ps at TT at a flow-state cache flop (259 of 13,114 clock pins over); 106.3 ps at TT and 108.9 ps at SS at tree pins on a fresh global route with r17's tree (18 and 30 pins over); 281.2 ps at SS and 279.0 ps at TT at tree pins on r23's routed wires (81 and 58 pins over); 68.9 ps and 64.1 ps with r24's tree on a fresh global route (4 and 2 pins over); 157.7 ps at SS and 156.2 ps at TT at tree pins on r27's routed wires (42 and 26 pins over) | r08, r09 sign-off; r17; r23; r24; r27 | open |
+| slew and capacitance | Liberty limits (320 ps, 92.16 fF) | 2,887 pins over slew (worst 2.97 ns), 22 over capacitance, at SS; 5,059 over slew and 34 over capacitance on r23's extracted wires before the ECO stage's repair, 1,374 and 7 after it; 0 on r27's global routes after their repair, 1,526 over slew (worst 456.8 ps) and 3 over capacitance on its routed wires, 425 and 3 after the ECO stage's repair (not routed) | r08, r09; r23; r27 | open |
+| static IR at the virus power | <= 2.4% per rail (3% at 1.25 times) | VDD 2.66%, VSS 2.50% at 101.5 mW (TT, virus window; 34.0 mW of it the stated SRAM power, an assumption); the project's report gives 2.56% and 2.44%, and 3.19% and 3.05% at 1.25 times; the flow's own estimate on the tree database 2.27% and 2.26% with r12's grid, 2.02% and 1.42% with r25's (169 mW with every output toggling in half the cycles); 2.02% and 1.41% at 177.6 mW on r27's global route database (same estimate) | r08, r09 sign-off; r09 hand-off reports; r23, r25; r27 | open |
 | latency, stream in to descriptor out | <= 11 cycles | 10 (also 10 with the revised front) | bench of 6c3c177 (CI rehearsal); r22 | met |
 | lost cycles beyond the throughput rule | 0 | 0 in every run that measures it (also with the revised front) | bench of 6c3c177 (CI rehearsal); r22 | met |
 | bench runs on RTL | all pass | 15 of 15 items, with a directed case for each finding of the revised front's review; 15 of 15 with the revised front in place of the serial one | bench of 6c3c177 (CI rehearsal); r22 | met |
@@ -122,7 +117,7 @@ r26 (the front model alone).
 | utilization at the floorplan | at most 60% at the fixed outline | 54.5% with the serial front; 84.2% with the revised front (placement refused) | r21; r22 | met for the design; open for the revised front (front-area) |
 | utilization, final | none | 57.9% (cells, taps and macros over the core) | r08, r09, own check | measured |
 | SLVT share | <= 35% of cells | 19.5% (25,084 of 128,544) | r08, r09, own check | met |
-| routing, DRC, LVS | clean | routing: one M2 spacing marker beside context bank 0; DRC and LVS pass (DRC on 95 of 475 windows; macros as abstracts); no marker and no antenna violation after the ECO stage's route of r23 (present netlist, r12's track blockages), before fill and DRC | r08, r09 sign-off; r23 | open: one marker |
+| routing, DRC, LVS | clean | routing: one M2 spacing marker beside context bank 0; DRC and LVS pass (DRC on 95 of 475 windows; macros as abstracts); no marker and no antenna violation after the ECO stage's route of r23 (present netlist, r12's track blockages), before fill and DRC; 25 markers after r27's routing stage (22 shorts, 3 spacing, M2 and M3), its ECO route stopped | r08, r09 sign-off; r23; r27 | open: markers on the present netlist |
 | scan shift, four-state reset, BIST on the final netlist | pass | 32 chains of 13,094 flops, reset, BIST and 13 planted macro faults pass | r08, r09, own checks | met |
 
 The cell count is far above the requirements' estimate of about 48,000. The largest parts are
@@ -147,20 +142,21 @@ Two coverage points are missed: the AHB slave's default state arm, reachable onl
 state before the first fabric reset, and the cache's duplicate-entry search, which feeds an
 assertion and is excluded with that reason.
 
-Open work, most important first: a third attempt at a parser front small enough for the fixed
-outline (after r26 it is 2.26 times its budget; the table must be about half as wide and the lane
-stage built on stage 2's line facts), with the seven faults of the review of its input register
-(design review, rows I6 to I12) fixed and tested, then its timing in the whole design, where every
-stage of it misses by 0.8 to 1.7 ns before repair; the extractor's ranking and assembly and the
-event counters, which also miss only in the whole design; a clock tree that reaches its leaves
-by 300 ps (r24 reaches 99% of the flops only by 313.5 ps through seven LVT cells) and its
-port-register skew; slew repair that holds on routed wires, starting with the synthesis buffer
-trees across the context bank region (r23); the ECO stage's repair routed incrementally rather
-than by a full re-route, which took most of r09's ECO stage; the reset-gated valid outputs'
-budget on routed wires; and then a full `make signoff` with the stages of r24 and r25, whose rtl
-check should prove the cache flops and whose `[[retimed]]` entries need checking against the
-rank register's copy of the connection-end flag. Flat timing across a hierarchy does not apply:
-the design is one flat level.
+Open work, most important first. Setup cannot close with the serial front, and the revised
+front of revision 1 has missed the outline three times, so closing setup needs a further revision
+of the plan's front, which the present plan does not give; until then the design is not signed
+off, and the rest of closure goes on from the serial front's netlist. The extractor's ranking and
+assembly and the event counters also miss, only in the whole design. The clock tree misses skew
+(71.5 ps) and insertion (391.5 ps) on r27's routed wires; it reaches 99% of the flops only by
+313.5 ps through seven LVT cells (r24), and its port-register skew is still r09's. The global
+route stage's electrical repair needs a margin, since r27's routed misses all stood at 60% to 100%
+of the limit on the global routes. The ECO stage's route of the changed nets ran at the pace of a
+full route in the routing session, as it did in a session of its own, so the ECO stage still
+costs about as much as a full route. The reset-gated valid outputs' budget has not been timed on
+routed wires since r12. Then a full `make signoff` with the stages of r27, whose rtl check should
+prove the cache flops and whose `[[retimed]]` entries need checking against the rank register's
+copy of the connection-end flag, and hold at TT after the ECO stage's repair. Flat timing across
+a hierarchy does not apply: the design is one flat level.
 
 Weaknesses found and not yet fixed: the reference's table walk takes a bare LF inside a
 Content-Length value as a line end without its digit checks, so that one table entry differs
@@ -169,11 +165,13 @@ a chunk-size run, which matters only past the ninth digit, itself an error; the 
 word facts read the loop's pass kind, whose extra load is untimed in the loop's harness; the
 unit tests of the revised front share authors with their units; the harness figures vary by
 about 50 ps between near-equal netlists, and the front's area by about 250 um2 between
-syntheses of equal RTL (r26); the review rows I6 to I12 are reasoned from the written plan, and
-no test yet shows whether the parser model has those faults; the flow's drop estimate assumes
-the same activity everywhere, so it cannot show the virus gathering in the tokenizer and banks;
-and the clock slew check reads no limit from the modes' constraints, which set none, so the
-60 ps figures above come from a copy of the functional constraints with the limit added.
+syntheses of equal RTL (r26); the third front form (r27f) was not reviewed, and the
+specification's pipeline table and the state cache's entry count still name the 4/5 skid that the
+model's pass register replaced; the flow's drop estimate assumes the same activity everywhere,
+so it cannot show the virus gathering in the tokenizer and banks; the clock slew check reads no
+limit from the modes' constraints, which set none, so the 60 ps figures above come from a copy of
+the functional constraints with the limit added; and r27's routed figures come from the routing
+stage's wires without the ECO stage's repair, since no routed database was kept.
 
 ## Documents
 
