@@ -118,6 +118,16 @@ worst tree pin slew by 124 ps, but skew is unchanged at 71.5 ps and insertion is
 ps, so the tree's targets are still missed. The worst tree slew is at the input of
 ``clkbuf_leaf_202_core_clk``.
 
+The arrivals at the 14,549 core clock pins on the routed wires (SS, no OCV) spread as follows:
+1% by 325.8 ps, half by 347.7 ps, 99% by 381.0 ps and the last at 391.5 ps. The global route
+stage balanced the leaves to 99% by 335.8 ps on its own parasitics, so the routed tree is about
+12 ps later in general and up to 55 ps later at its latest leaves. Those are the gates of the
+pass-through's two stages and of the descriptor FIFO's side entries in the north-west corner (x
+5 to 40 um, y 150 to 180 um, 381 to 391 ps) and four single-flop gates of the state cache at the
+south (x 110 um, y 39 um). The earliest leaves (322 to 325 ps) are beside the context banks and
+the register block. The north-west corner is also where the grid's estimate put its worst drop
+in run r25, and its clock branch routes longer in detail than on the global routes.
+
 Static drop estimate
 ~~~~~~~~~~~~~~~~~~~~
 
