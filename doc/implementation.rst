@@ -468,7 +468,9 @@ context banks route at three to four times their half-perimeter, so on the globa
 run r23 3,010 pins broke the slew limit that the placement estimate had passed. A repair
 over every net on global-route parasitics visited under a tenth of the nets in 13 minutes,
 so only the nets with a pin over a limit are opened to ``repair_design`` and every other
-net is marked untouched, in up to three passes (2 minutes in run r23's database).
+net is marked untouched, in up to three passes (2 minutes in run r23's database). The slew
+target there is 70% of the kit's 320 ps, because every pin that broke the limit on run r27's
+routed wires had stood at 60% to 100% of it on the global routes.
 
 Detailed routing runs on 12 threads and stops after ten passes, so that its database is
 always saved in a known time. Markers left after the last pass are written to the marker

@@ -218,9 +218,15 @@ proc electrical_nets {file} {
     return [dict keys $nets]
 }
 
+# routed wires come out longer than the global routes beside the banks, and
+# every pin over the slew limit on run r27's routed wires had stood at 60% to
+# 100% of it on the global routes, so these nets are repaired to 70% of the
+# kit's limit of 320 ps (1,591 cells in a trial on r27's global routes)
+set kit_slew_limit 320
+set_max_transition [expr {0.7 * $kit_slew_limit}] [current_design]
 foreach pass {0 1 2} {
     set nets [electrical_nets $reports/electrical_pass$pass.txt]
-    puts [format "route: electrical pass %d, %d slew, %d capacitance and %d fanout violations on %d nets" \
+    puts [format "route: electrical pass %d, %d slew (70%% of the limit), %d capacitance and %d fanout violations on %d nets" \
         $pass [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
         [sta::max_fanout_violation_count] [llength $nets]]
     if {[llength $nets] == 0 || ($pass > 0 && [llength $nets] >= $open_nets)} {
@@ -250,6 +256,8 @@ foreach pass {0 1 2} {
     estimate_parasitics -placement
     estimate_parasitics -global_routing
 }
+
+set_max_transition $kit_slew_limit [current_design]
 
 # hold again on the parasitics of the global routes, so that detailed routing
 # takes the new cells; after detailed routing a repair costs a second full

@@ -53,7 +53,22 @@ was 456.8 ps, where r23 had pins over 1 ns. Every one of those pins stood at 60%
 limit on the global routes: 1 between 60% and 70%, 223 between 70% and 80%, 759 between 80% and
 90% and 546 between 90% and 100%. The detailed router lengthens these nets by up to about 40%
 over the global route in the crowded region beside the banks. The next fix is a repair margin on
-the global routes (see the trial below).
+the global routes.
+
+A trial on r27's global route database set the design's slew limit to 70% of the kit's 320 ps
+for the same repair (224 ps), then back. It opened 991 nets with 4,751 pins over 224 ps and
+added 1,591 cells (260.3 um2)::
+
+    route: electrical pass 0, 4751 slew, 0 capacitance and 0 fanout violations on 991 nets
+    [INFO RSZ-0038] Inserted 1576 buffers in 988 nets.
+    route: electrical pass 1, 29 slew, 0 capacitance and 0 fanout violations on 8 nets
+    route: electrical pass 2, 7 slew, 0 capacitance and 0 fanout violations on 5 nets
+    test: of 1529 routed violator pins (or their replacements), 0 still above 224 ps on global routes
+
+Hold stayed at +5.1 ps and the worst setup slack on global routes rose from -10,749.3 ps to
+-10,436.3 ps. Two pins were left over the kit's limit on the global routes after the last pass.
+The stage now repairs to that 70% target (commit after this record); it has not been routed
+in detail.
 
 ECO stage in the routing session
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
