@@ -67,8 +67,17 @@ added 1,591 cells (260.3 um2)::
 
 Hold stayed at +5.1 ps and the worst setup slack on global routes rose from -10,749.3 ps to
 -10,436.3 ps. Two pins were left over the kit's limit on the global routes after the last pass.
-The stage now repairs to that 70% target (commit after this record); it has not been routed
-in detail.
+The stage now repairs to that 70% target (cf63eb5). Run again from r27's clock tree database,
+it gave::
+
+    route: electrical pass 0, 8386 slew (70% of the limit), 5 capacitance and 0 fanout violations on 1483 nets
+    route: electrical pass 1, 164 slew (70% of the limit), 0 capacitance and 0 fanout violations on 73 nets
+    route: electrical pass 2, 9 slew (70% of the limit), 0 capacitance and 0 fanout violations on 7 nets
+    route: global route wns -10446.3 ps, tns -23724605.9 ps, hold 5.1 ps
+    route: 0 slew, 0 capacitance and 0 fanout violations on global routes
+
+with 2,684 buffers added by the three passes, 26,851 um2 with macros (61%, 26,573 um2 before)
+and no overflow in the incremental routes. It has not been routed in detail.
 
 ECO stage in the routing session
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
