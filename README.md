@@ -214,10 +214,10 @@ runs/signoff.csv is written by `signoff run --record` (through `make signoff
 SIGNOFF_ARGS=--record`) and holds the main figures of run r09, against which later runs are
 compared.
 
-`make ci` (`.ci/run`) took 59 minutes from a clean clone of 6c3c177 on this machine's 15
-cores, beside other runs, most of it mutants, coverage, synthesis and placement. Later commits
-change documents, run records, pending rows, the clock tree and routing stages (which CI does not
-run) and add a procedure to flow/common.tcl that only those stages call.
+`make ci` (`.ci/run`) took 54 minutes from a clean clone of 33289a8 on this machine's 15
+cores (05:01 to 05:55 UTC), beside other runs, most of it mutants, coverage, synthesis and
+placement; every step passed, the directed cases included. Later commits change the global
+route stage (which CI does not run), documents and run records.
 
 `build/` is a work folder that nothing in the repository contains; on a development machine it
 may be a link to a cache folder.
