@@ -382,29 +382,35 @@ they mean the following.
 - Setup misses by about 10 ns at SS in func and bist, and by 2,015 ps in shift (run r09), in
   the serial parser front of stage 5. The revised front passes the testbench but does not fit
   the fixed outline. Integrated, it filled 84.2% of the core against the cap of 60% (run r22),
-  and after a second attempt it still takes 2.26 times its area budget (run r26). A third
-  attempt is open, and the block's timing views will change with it. The extractor's ranking
+  and after three attempts it still takes 2.19 times its area budget (runs r26 and r27f), so
+  the block keeps the serial front until the plan's front is revised again. The extractor's ranking
   and assembly and the event counters also miss, by up to 1,269.5 ps placed (run r21), in the
   whole design only.
 - Hold misses by up to 129.0 ps at FF on r09's layout, on the late gated branches of the
   flow-state cache. On the routed wires of r23 the ECO stage met hold at SS and FF (+5.4 ps),
-  and TT was not timed.
+  and TT was not timed. On r27's routed wires hold was +19.4 ps at SS, +1.0 ps at TT and -14.5
+  ps at FF before the ECO stage's repair, and +5.1 ps at SS and FF after it.
 - The core clock misses its skew and insertion targets on every layout measured (Clocks). Tree
   pins saw up to 281.2 ps of slew at SS on r23's routed wires (81 pins over 60 ps) and 68.9 ps
-  with the tree of r24 on a global route (4 pins), against 60 ps. One flow-state cache flop
+  with the tree of r24 on a global route (4 pins), and 157.7 ps (42 pins) on r27's routed wires
+  with that tree, against 60 ps. On r27's routed wires the insertion is 319.9 to 391.5 ps and
+  the skew 71.5 ps. One flow-state cache flop
   missed its clock pulse width by 46.8 ps at SS (run r09).
 - On r23's extracted wires 5,059 pins broke the slew limit and 34 the capacitance limit before
   the ECO stage's repair, and 1,374 and 7 after it (r09 at sign-off: 2,887 and 22). The worst
   are synthesis buffer trees spread across the context bank region. The global route stage now
-  repairs the nets over a limit on the global routes, which took r23's 3,010 slew and 7
-  capacitance misses there to 67 and 1, and no detailed route has followed yet.
+  repairs the nets over a limit on the global routes. In run r27 it left none there, and its
+  routed wires still gave 1,526 slew misses (worst 456.8 ps) and 3 capacitance misses, 425 and
+  3 after the ECO stage's repair. The stage now repairs to 70% of the slew limit, which has not
+  been routed in detail yet.
 - The reset-gated valid outputs missed their 420 ps output budget by 458.6 ps at SS (run r09)
   and have not been timed on routed wires since the reset pin moved (Port budgets).
 - Port-register skew reached 154.6 ps against 47.2 ps at SS (run r09).
 - The static drop at the virus power is 2.66% on VDD and 2.50% on VSS by sign-off (run r09),
   against 2.4%. The present grid has only the flow's estimate (run r25, Power).
 - One M2 spacing marker is left beside context bank 0 on r09's layout. The ECO stage's route of
-  r23 ended with no marker, and DRC and LVS have not run on it. DRC of r09 ran on 95 of 475
+  r23 ended with no marker, and DRC and LVS have not run on it. r27's routing stage left 25
+  markers for an ECO route that was stopped. DRC of r09 ran on 95 of 475
   windows, and DRC and LVS took the macros as their LEF abstracts.
 - The scan shift, four-state reset and BIST simulations passed on r23's final netlist (run
   r27h), but that netlist has not been through sign-off's gate-level bench or equivalence.
