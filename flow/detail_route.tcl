@@ -38,6 +38,6 @@ report_design_area
 
 write_db $build/7_route.odb
 
-# the ECO stage runs in this session, since the router routes incrementally
-# only from the routes that it holds; a full route again took 1 h 44 min (run r23)
+# the ECO stage runs in this session, on the routes just written; a full route
+# again took 1 h 44 min (run r23)
 source flow/eco.tcl

@@ -60,7 +60,7 @@ for {set round 0} {$round < 3} {incr round} {
 }
 set_dont_use $hold_cells
 
-set changed 0
+set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
@@ -68,10 +68,10 @@ foreach inst [$block getInsts] {
             $inst setPlacementStatus LOCKED
         }
     } else {
-        incr changed
+        lappend changed $inst
     }
 }
-puts "eco: $changed cells new or resized"
+puts "eco: [llength $changed] cells new or resized"
 
 detailed_placement
 foreach inst [$block getInsts] {
@@ -80,6 +80,26 @@ foreach inst [$block getInsts] {
     }
 }
 check_placement -verbose
+
+# wires of every net on a new or resized cell are removed and routed again from
+# the incremental guides. Left in place, they no longer reached the moved pins,
+# and the router's first pass ran at the pace of a full route with 15,284
+# markers at half way (run r27)
+set ripped 0
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr ripped
+        }
+    }
+}
+puts "eco: wires of $ripped nets removed for routing again"
 global_connect
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
