@@ -357,15 +357,19 @@ ir-report: $(VIEWS)/l7p_slice.v $(VIEWS)/l7p_slice_TT.spef $(BUILD)/final/cells.
 	fi; \
 	exit $$status
 
-# every check at every level from the routed design, then the project's own
-# final checks, each a make target listed in FINAL_CHECKS
+# every check at every level from the routed design, and beside it the views
+# and the project's own final checks, each a make target listed in
+# FINAL_CHECKS; the IR report reads sign-off's power and comes last
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
-FINAL_CHECKS ?= final-checks timing-report ir-report
+FINAL_CHECKS ?= final-checks timing-report
 SIGNOFF_OUT ?= build/signoff/l7p_slice
 SIGNOFF_ARGS ?=
 signoff: gds
 	status=0; \
-	$(SIGNOFF) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(BUILD)/logs/signoff.log 2>&1 & run=$$!; \
 	$(MAKE) views || status=1; \
 	for check in $(FINAL_CHECKS); do $(MAKE) $$check || status=1; done; \
+	wait $$run || status=1; \
+	grep -v "^  *PASS\|^  *N/A" $(BUILD)/logs/signoff.log | tail -n 80; \
+	$(MAKE) ir-report || status=1; \
 	exit $$status
