@@ -392,12 +392,14 @@ corners:
   to -54 ps with 812 cells).
 - After detailed routing, the ECO stage (``flow/eco.tcl``) extracts the routed wires with
   the kit's rules, repairs slew and capacitance with ``repair_design`` and the hold misses
-  that remain with a margin of 5 ps, and legalizes only the new and resized cells. It runs
-  in the routing stage's session, because the detailed router routes incrementally only
-  from the routes that it holds in memory: the global router takes the changed nets
-  incrementally and the detailed router then routes those nets alone. In a session of its
-  own on the routed database, the router's first pass ran as slowly as a full route, so
-  until run r27 the ECO stage routed the whole design again (1 h 44 min in run r23).
+  that remain with a margin of 5 ps, and legalizes only the new and resized cells. The wires
+  of every net on those cells are then removed, the global router routes the changed nets
+  incrementally, and the detailed router routes them again while every other wire stays. It
+  runs in the routing stage's session, where the incremental global route took minutes; in a
+  session of its own it took 29 minutes. The router still redoes its pin access and passes
+  over the whole die, so the route took 46 minutes for 25 changed cells (run r28). Its first
+  pass left 1,758 markers, where a first pass with the old wires left in place had shown
+  15,284 at half way (run r27), and its tenth left 65, against 21 after the routing stage.
 
 Constraints by mode
 -------------------
