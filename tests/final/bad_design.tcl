@@ -15,13 +15,30 @@ proc driver_of {net} {
     return NULL
 }
 
+# the first scan flop behind a port, through any repair buffers
+proc first_scan_flop {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            return [$iterm getInst]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            set flop [first_scan_flop [[$inst findITerm Y] getNet]]
+            if {$flop ne "NULL"} {
+                return $flop
+            }
+        }
+    }
+    return NULL
+}
+
 if {$fault eq "netlist"} {
     # chain 3: the first flop's scan enable held low, so shifting passes it by
-    set first NULL
-    foreach iterm [[[$block findBTerm "scan_in\[3\]"] getNet] getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-            set first [$iterm getInst]
-        }
+    set first [first_scan_flop [[$block findBTerm "scan_in\[3\]"] getNet]]
+    if {$first eq "NULL"} {
+        error "no scan flop found behind scan_in\[3\]"
     }
     set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] planted_scan_enable_tie]
     set low [odb::dbNet_create $block planted_scan_enable_low]
@@ -56,6 +73,7 @@ if {$fault eq "slvt"} {
         if {[regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem]} {
             set twin [$db findMaster ${stem}SL]
             if {$twin ne "NULL" && ![string match TAPCELL* $name]} {
+                $inst setDoNotTouch 0
                 $inst swapMaster $twin
             }
         }
