@@ -103,10 +103,13 @@ puts "eco: wires of $ripped nets removed for routing again"
 global_connect
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
+# the router's first two passes cover the whole die and later ones only the
+# markers, at 1 to 3 minutes each; ten passes left 65 markers, still falling
+# slowly (run r28), so the last stage of routing gets up to thirty
 detailed_route \
     -output_drc $reports/drc.rpt \
     -drc_report_iter_step 5 \
-    -droute_end_iter 10 \
+    -droute_end_iter 30 \
     -verbose 1
 
 set antennas [check_antennas -report_file $reports/antenna.txt]
