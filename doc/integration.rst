@@ -7,23 +7,27 @@ takes reassembled TCP payload on a west stream input, passes it through to an ea
 output, emits HTTP field descriptors on an east descriptor output, and carries a neighbouring
 block's 512-bit result bus from its north edge to its south edge in exactly two core cycles.
 Registers sit on an AHB-Lite port on the north edge. The block holds about 119,000 cells
-after synthesis (run r21) and thirteen SRAM macros. What is seen at the ports and registers is
-specified in *l7p_slice interface*, and the parsing in *l7p_slice specification*.
+after synthesis (run r21), 133,847 in the final database of run r28 with fill cells excluded,
+and thirteen SRAM macros. What is seen at the ports and registers is specified in *l7p_slice
+interface*, and the parsing in *l7p_slice specification*.
 
-The block is not signed off. Setup misses the core clock by about 10 ns at SS in the serial
-parser front of stage 5 (-11,071 ps at sign-off of run r09, -11,410 ps on the routed wires of
-run r23 after the ECO stage's electrical repair). The revised front that is meant to replace it
-does not yet fit the outline, so the timing views below will change. Hold, clock skew and
-insertion, slew, static drop and the reset-gated outputs are also open (Known limitations and
-open items).
+The block is not signed off. Setup misses the core clock by 10,723 ps at SS in the serial
+parser front of stage 5 (sign-off of run r28). The revised front that is meant to replace it
+does not yet fit the outline, so the timing views below will change. Hold, slew, the clock pulse
+width, the static drop and the reset-gated outputs now pass. The routing markers left by the
+ECO stage, two pass-through outputs, the input paths of the stream and pass-through ports, the
+port buffers and the clock tree are open (Known limitations and open items).
 
-Every figure names the run that gave it. Run r09 is the last full run: its final database gave
-the hand-off views, sign-off and the project's hand-off reports (``make timing-report`` and
-``make ir-report``, run record *r09 hand-off reports*). The present RTL, whose pipeline after
-stage 5 changed in run r21, was taken through detailed routing and the ECO stage in run r23 with
-the floorplan, grid and placement stages of run r12 and the clock tree of run r17. Runs r24 and
-r25 changed the clock tree and the grid and were judged on global routes only. None of r23 to
-r26 has been through sign-off or ``make views``.
+Every figure names the run that gave it. Run r28 is the last full run: the present RTL through
+detailed routing, the ECO stage, fill and GDS, with the hand-off views, sign-off in the modes
+func, shift and bist, the project's final checks and its timing report (``make
+timing-report``), all on one final database. Its stages up to global routing were built in the
+build folder of run r27 from the same content, not from a clean clone. The pins, the clock
+arrival, the timing by mode, the scan chains and BIST below come from r28's database and views,
+and the port budgets, static drop and DRC and LVS from r28's sign-off. The mean clock arrival,
+the port-register skew, the clock-path slew, the project's own IR report and the split of the
+power by group are not measured by r28 and are given from the run named beside each (r09 or
+r27). Run r09 is the last run before r28 to pass through sign-off.
 
 Pins
 ----
@@ -32,7 +36,7 @@ Signal pins lie on M4 and M6 on the west and east edges and on M5 and M7 on the 
 edges, alternating between the two layers from one pin to the next along the whole edge.
 Along each edge the pins follow the bit order of their bus, bit 0 first, and the buses follow
 the order of the table. Positions are pin centres in um from the die's lower-left corner, along
-the edge, as the floorplan stage places them (run r23, final DEF).
+the edge, as the hand-off LEF of run r28 gives them.
 
 ====== ====================================================== ======= =================
 Edge   Pins, in order along the edge                          Layers  Position (um)
@@ -62,8 +66,9 @@ result bus can run straight through the block. The pass-through column behind th
 only the supply mesh.
 
 ``core_rst_n`` sits east of the AHB pins since run r12, as near as the north edge allows to the
-three outputs that it gates. The LEF of run r09, the last one written, still has it at x
-121.308 beside ``core_clk``, which stood at x 122.320. Every other pin is where r09 put it.
+three outputs that it gates. r28's LEF is the first hand-off view with it there, at x 169.164,
+and with ``core_clk`` at x 121.788. The LEF of run r09 had ``core_rst_n`` at x 121.308 beside
+``core_clk`` at x 122.320, and every other pin where r28 has it.
 
 Clocks
 ------
@@ -79,25 +84,30 @@ The two clocks are asynchronous, and they cross inside the block through toggle 
 two-stage synchronizers. The chip needs no timing between them. In scan shift both clocks run
 at 10 ns and are timed in phase.
 
-The port budgets count from the mean clock arrival at the registers. On run r09's extracted
-wires that was 385.7 ps at SS, 297.0 ps at TT and 248.3 ps at FF for ``core_clk``, and 65.3,
-50.0 and 41.6 ps for ``fabric_clk``. The Liberty views carry the insertion delay of each corner
-as the clock pin's tree path. The core clock's spread at its register and macro pins, at SS,
-has been measured as follows.
+The port budgets count from the mean clock arrival at the registers. r28's reports do not give
+that mean. On run r09's extracted wires it was 385.7 ps at SS, 297.0 ps at TT and 248.3 ps at FF
+for ``core_clk``, and 65.3, 50.0 and 41.6 ps for ``fabric_clk``. The Liberty views carry the
+insertion delay of each corner as the clock pin's tree path. In r28's views that path runs from
+286.1 to 403.8 ps at SS, 221.9 to 321.9 ps at TT and 185.2 to 277.0 ps at FF for ``core_clk``,
+and from 44.6 to 63.9, 34.7 to 49.4 and 29.1 to 42.0 ps for ``fabric_clk`` (earliest and
+latest over rise and fall). The core clock's spread at its register and macro pins, at SS, has
+been measured as follows.
 
 =========================================== ================ ========= ===========================
 Tree and wires                              Insertion (ps)   Skew (ps) Run
 =========================================== ================ ========= ===========================
-final layout, extracted wires               333.5 to 743.9   410.4     r08 and r09
-tree of r17, routed wires of the present    397.2 to 467.7   70.5      r23
-netlist
-tree of r24, fresh global route, not        283.1 to 338.5   55.4      r24
-routed
+final layout, extracted wires               319.5 to 394.9   75.4      r28, final checks
+final layout of the frozen RTL, extracted   333.5 to 743.9   410.4     r08 and r09
+wires
 target                                      under 300        under 30
 =========================================== ================ ========= ===========================
 
-The flow's present clock tree stage is that of run r24. Its insertion and skew on routed wires
-are not known yet.
+r28 uses the clock tree stage of run r24. The project's final checks read the arrival at 14,549
+core clock pins on the views' SS parasitics. The earliest pins are those of the register block
+(``u_control.regs.read_data[21]``), and the latest the pass-through's second stage
+(``u_passthrough.g_group[5].second_data[6]``) and the descriptor FIFO's side-array gates in the
+north-west corner. On a fresh global route the same tree gave 283.1 to 338.5 ps and 55.4 ps
+(run r24).
 
 Port budgets
 ------------
@@ -130,14 +140,44 @@ and ``m_axis_desc_tvalid``, which pass one gate with ``core_rst_n`` so that no t
 completes once the core reset is asserted. That path has 212 ps between the reset's input
 budget and the output budget. At sign-off of run r09 the path to ``m_axis_data_tvalid`` missed
 by 458.6 ps at SS, because the reset pin was at the north centre. With the pin moved and each
-gate placed beside its output (run r12), the three paths had +34.0 ps (``s_axis_tready``),
-+58.1 ps (``m_axis_data_tvalid``) and +111.7 ps (``m_axis_desc_tvalid``) on the clock tree
-database with placement wires. They have not been timed on routed wires since. Until they are,
-a transfer can still complete at the first edge after a late assertion of the core reset.
+gate placed beside its output, the three paths meet their budgets at sign-off of run r28, at SS
+in func and bist, as the table shows.
+
+At the same sign-off every other output meets its budget except two pass-through outputs, and
+several inputs miss. The slack is the worst over the group, at SS in func (bist gives the
+same).
+
+================================== ================= ==============================================
+Ports                              Slack (ps)        Worst path
+================================== ================= ==============================================
+``s_axis_tready``                  +75.2             from ``core_rst_n`` through the reset gate
+``m_axis_data_tvalid``             +82.4             from ``core_rst_n`` through the reset gate
+``m_axis_desc_tvalid``             +110.5            from ``core_rst_n`` through the reset gate
+``pt_out_data``                    -12.6, -9.8       ``pt_out_data[239]`` and ``pt_out_data[161]``
+                                                     from the second stage, the other outputs met
+``pt_in_data``, ``pt_in_valid``    -316.4            439 data and 27 valid paths, worst
+                                                     ``pt_in_data[155]`` into the first stage
+``m_axis_desc_tready``             -194.0            33 paths, into the descriptor counters
+``s_axis_*`` inputs                -83.7             32 paths, into the parser's skid buffer
+``m_axis_data_tready``             -32.9             21 paths, into the payload FIFO's skid
+                                                     gates
+================================== ================= ==============================================
+
+In r28's netlist 814 input pins drive a hold cell (``HB4xp67``) and nothing else, and each
+``pt_in_data`` bit passes two or three of them before its first register. The likely cause is the
+hold repair. The input budgets allow a minimum delay of 0 from the mean arrival, the registers
+behind them are clocked late against that mean, and the delay added for hold at FF costs more
+than the setup margin at SS. The pass-through column holds the latest leaves of the core clock
+(Clocks). This was read from the netlist and the slacks and not traced further. At TT only five
+``pt_in_data`` paths miss, and at FF every port path meets its budget. Sign-off counts these
+input paths under setup, within its 6,213 failing endpoints in func at SS, not among the ports.
+Until they are repaired, the pass-through and stream inputs need up to 316.4 ps more than their
+budgets at SS, and the chip should time them from the Liberty views.
 
 Registers on port paths were clocked up to 154.6 ps away from the mean arrival at SS on r09's
-final layout, against a target of 47.2 ps (run r09, sign-off). The Liberty views carry each
-port's own timing, so the chip times the ports from them rather than from the budgets alone.
+final layout, against a target of 47.2 ps (run r09, sign-off). r28's sign-off figure is not
+given here. The Liberty views carry each port's own timing, so the chip times the ports from
+them rather than from the budgets alone.
 
 Resets
 ------
@@ -210,34 +250,32 @@ fabric-clock flops.
 =========== ============ ============ ======== ============ ==================================
 Chains      Clock        Flops each   Inverts  Total flops  Run
 =========== ============ ============ ======== ============ ==================================
-13 of 0-30  core_clk     468          no       6,084        r23, present netlist
-18 of 0-30  core_clk     469          yes      8,442        r23
-31          fabric_clk   45           yes      45           r23
-0 and 15    core_clk     420          no       840          r09, final netlist
-other 0-30  core_clk     421          yes      12,209       r09
-31          fabric_clk   45           yes      45           r09
+13 of 0-30  core_clk     468          no       6,084        r28
+18 of 0-30  core_clk     469          yes      8,442        r28
+31          fabric_clk   45           yes      45           r28
 =========== ============ ============ ======== ============ ==================================
 
-In run r23 chains 0, 2, 4, 7, 9, 11, 14, 16, 19, 21, 23, 26 and 28 have 468 flops, 14,571 in
-all, and a full load takes 469 shift cycles. The chains were traced on the final database that
-the flow wrote after r23's ECO stage, and 100 bits were shifted through each of them on its
-netlist with the testbench of the project's final checks in Icarus (run r27h). The chains of
-run r09 (13,094 flops) were traced and shifted the same way.
+Chains 0, 2, 4, 7, 9, 11, 14, 16, 19, 21, 23, 26 and 28 have 468 flops, 14,571 in all, and a
+full load takes 469 shift cycles. The chains were traced on r28's final database, and 100 bits
+were shifted through each of them on the hand-off netlist (``l7p_slice.v``) with the testbench
+of the project's final checks in Icarus. That netlist holds exactly 14,571 ``SDFH`` cells. The
+first scan flop of chain 3 is driven through a hold buffer that the ECO stage placed behind
+``scan_in[3]``. The chains of run r09's netlist (13,094 flops) were traced and shifted the same
+way.
 
 Memory BIST
 ~~~~~~~~~~~
 
 With ``bist_mode`` high, a rising edge of ``bist_start`` runs a March C- test on all thirteen
-macros at once at core speed, with a solid and then a checkerboard background. ``bist_start``
-is sampled by a single register, so the tester must drive it from ``core_clk`` within its 283 ps
-input budget. The run takes exactly 5,125 core cycles from the first edge that samples
-``bist_start`` high to the first edge at which ``bist_done`` is high, on the final netlists of
-runs r09 and r23 (the latter in run r27h) and in the testbench on the present RTL. On both
-netlists a stuck cell planted in each macro in turn set ``bist_fail`` and that macro's bit of
-BIST_FAIL alone. ``bist_fail`` rises at the first error and
-holds until the next start, and the result is final once ``bist_done`` is high. The AHB
-register BIST_FAIL gives one fail bit per macro, bits 0 to 3 for the context banks, bits 4 to 7
-for the payload FIFO and bits 8 to 12 for the descriptor FIFO. The datapath accepts no word in
+macros at once at core speed, with a solid and then a checkerboard background. ``bist_start`` is
+sampled by a single register, so the tester must drive it from ``core_clk`` within its 283 ps input
+budget. The run takes exactly 5,125 core cycles from the first edge that samples ``bist_start``
+high to the first edge at which ``bist_done`` is high, on the hand-off netlist of run r28 and in
+the testbench on the present RTL. On that netlist a stuck cell planted in each macro in turn set
+``bist_fail`` and that macro's bit of BIST_FAIL alone (r28, final checks). ``bist_fail`` rises at
+the first error and holds until the next start, and the result is final once ``bist_done`` is high.
+The AHB register BIST_FAIL gives one fail bit per macro, bits 0 to 3 for the context banks, bits 4
+to 7 for the payload FIFO and bits 8 to 12 for the descriptor FIFO. The datapath accepts no word in
 BIST mode, and the pass-through bus runs as in functional mode.
 
 The sampling register is cleared by the core reset. A ``bist_start`` still high when the core
@@ -251,13 +289,15 @@ The block has one supply pair, VDD and VSS, at 0.63 V (SS), 0.70 V (TT) and 0.77
 supply pins are on M9 and expect bumps on a 48 um pitch, VDD and VSS alternating in a
 checkerboard, the first VDD bump at (24, 24) um from the die's lower-left corner. A bump is
 taken as a 16 um pad, and its pins are the pieces of its rail's M9 straps that lie under the
-pad. The die holds ten VDD and ten VSS bumps (run r23, final DEF).
+pad. The die holds ten VDD and ten VSS bumps, each with three strap pieces (30 pin shapes per
+rail in r28's LEF).
 
 The grid inside has M1 and M2 rails, M5 to M7 straps and an M8 and M9 mesh of 1.8 um straps on
 a 6 um pitch per rail, so that every pad covers at least two whole straps of its rail (since run
 r12). Since run r25 the M5 straps stand at 2.7 um per rail outside the pass-through column, and
-a strap pair stands beside every macro edge that faces rows. Run r09's layout had an M8 and M9
-mesh of 1.6 um straps on an 8 um pitch (*l7p_slice implementation*, section Power grid).
+a strap pair stands beside every macro edge that faces rows. r28 is the first full run on this
+grid. Run r09's layout had an M8 and M9 mesh of 1.6 um straps on an 8 um pitch (*l7p_slice
+implementation*, section Power grid).
 
 The static drop of this level is held to 2.4% of the supply per rail at the virus power (3% at
 1.25 times that power), measured from the bump pads, which the analysis takes as ideal sources.
@@ -274,6 +314,8 @@ estimates.
 ========= ================================== ========== ============ ============ =========
 Workload  Source of the activity             Power (mW) VDD drop     VSS drop     Run
 ========= ================================== ========== ============ ============ =========
+virus     sign-off's power run on the final  102        1.66% (11.6  1.11% (7.8   r28,
+          netlist, sign-off's own ir check              mV)          mV)          sign-off
 virus     sign-off's power run on the final  101.5      2.56% (17.9  2.44% (17.1  r09, own
           netlist over the virus window                 mV)          mV)          report
 virus,    the same, scaled                   126.8      3.19%        3.05%        r09, own
@@ -284,33 +326,29 @@ bist      the BIST run on the final netlist   45.0      2.11%        2.07%      
                                                                                   report
 shift     the scan shift run on the final     14.1      0.27%        0.32%        r09, own
           netlist at 100 MHz                                                      report
-estimate  every output toggling in half the  168.8      2.27%        2.26%        r25, on
-          cycles, present netlist, r12 grid                                       r23's tree
-estimate  the same, r25 grid                 169.0      2.02%        1.42%        r25, own
-                                                                                  tree
 ========= ================================== ========== ============ ============ =========
 
-Every virus figure misses the limit. They are those of r09's layout and grid, since the virus
-power has not been computed on a later netlist. The worst VDD drop of r09 is at a macro clock
-buffer near the north-east corner, beside the descriptor FIFO, and the worst VSS drop at a
-buffer of the core clock tree at (157.8, 68.0) um. Of the virus power, 34.0 mW is the assumed
-SRAM power, 17.1 mW the clock network, 14.2 mW the registers and 34.2 mW other logic (run r09).
-The project's report and sign-off's check use the same per-instance power and the same bump
-feeds and differ by 0.06 to 0.10 points, which was not examined. BIST drops nearly as much as
-the virus with less than half its power, because the worst point of both lies beside the
-descriptor FIFO, where the assumed SRAM power gives most of the drop. The two estimates are the
-flow's own analysis on a clock tree database, with an assumed activity that draws far more than
-the virus did on r09's netlist. They show the effect of the present grid, whose worst points lie
-in the pass-through column and the north-west corner, but sign-off's ir check has not run on
-it.
+At the virus power the drop of r28 passes with room on both rails, against 2.66% and 2.50% on r09's
+layout and grid. The worst VDD point of r28 is a core clock buffer at (21.7, 175.2) um in the
+north-west corner, at the north end of the pass-through column, and the worst VSS point a macro
+clock buffer at (216.3, 28.1) um in the south-east, beside the payload FIFO. The project's own IR
+report (the virus at 1.25 times its power, BIST and shift) has not been run on r28, so those rows
+are r09's, and the 3% limit at 1.25 times the virus power has not been checked on the present grid.
+Scaled by 1.25, sign-off's figures of r28 would be 2.08% and 1.39%, within 3%, but that assumes the
+drop scales with the power and is an estimate. Of r09's virus power, 34.0 mW is the assumed SRAM
+power, 17.1 mW the clock network, 14.2 mW the registers and 34.2 mW other logic. On r09 the
+project's report and sign-off's check used the same per-instance power and the same bump feeds and
+differed by 0.06 to 0.10 points, which was not examined. BIST drops nearly as much as the virus on
+r09 with less than half its power, because the worst point of both lies beside the descriptor FIFO,
+where the assumed SRAM power gives most of the drop.
 
 Views
 -----
 
 ``make views`` writes the hand-off views into ``build/flow/views/`` from the final database.
 Each corner and each mode is written in a session of its own. The views on hand are those of
-run r09. The present netlist has not been through the target, so its views will differ in the
-reset pin, the clock tree and every timing arc.
+run r28, written from its final database after the ECO stage and fill. They will change with the
+next full run, which is meant to clear the routing markers (Known limitations and open items).
 
 ================================ ============================================================
 File                             Content and what it leaves out
@@ -326,7 +364,8 @@ File                             Content and what it leaves out
                                  without the constraints' driving cells and with the macros'
                                  typical-only timing in every corner
 ``l7p_slice_SS.spef``, TT, FF    parasitics of the routed wires, the same in all three files
-                                 because the kit has one extraction rule set
+                                 apart from the date line, because the kit has one extraction
+                                 rule set
 ``l7p_slice_func.sdc``, shift,   the block's constraints in each mode, with the port budgets
 bist                             referred to the built clock tree
 ================================ ============================================================
@@ -338,8 +377,8 @@ Timing by mode
 --------------
 
 ``make timing-report`` times the final database in each mode at each corner, one corner to an
-openroad session, with the routed wires extracted and 5% OCV. Setup is judged at SS and hold at
-every corner. The figures below are those of run r09's database. A failing endpoint whose path
+openroad session, with the views' SPEF of that corner and 5% OCV. Setup is judged at SS and hold
+at every corner. The figures below are those of run r28's database. A failing endpoint whose path
 starts or ends at a macro rests on the macros' typical-only Liberty and is an estimate, and the
 count of those is given in parentheses.
 
@@ -347,31 +386,30 @@ count of those is given in parentheses.
 Mode  Corner Setup WNS Setup TNS Failing     Hold WNS Hold TNS Failing
              (ps)      (ns)      (at macros) (ps)     (ps)     (at macros)
 ===== ====== ========= ========= =========== ======== ======== ===========
-func  SS     -11,071.4 -23,632   6,568 (565) -56.8    -426     23 (6)
-func  TT     -7,779.9  -15,650   4,456 (394) -101.9   -1,984   126 (61)
-func  FF     -5,989.8  -11,710   3,195 (294) -129.0   -13,228  432 (197)
-bist  SS     -11,071.4 -23,334   6,379 (377) -56.8    -421     22 (5)
-bist  TT     -7,779.9  -15,506   4,153 (91)  -101.9   -1,324   73 (8)
-bist  FF     -5,989.8  -11,636   2,925 (24)  -129.0   -6,410   244 (9)
-shift SS     -2,014.8  -3,022    2,043 (0)   -109.5   -46,192  660 (6)
-shift TT     1,276.7   0         0 (0)       -101.9   -1,969   125 (61)
-shift FF     3,066.8   0         0 (0)       -129.0   -83,857  1,278 (197)
+func  SS     -10,723.0 -23,374   6,231 (569) +20.6    0        0 (0)
+func  TT     -7,557.3  -15,659   2,951 (131) +9.1     0        0 (0)
+func  FF     -5,824.7  -11,870   2,532 (0)   +5.0     0        0 (0)
+bist  SS     -10,723.0 -23,226   5,681 (20)  +20.6    0        0 (0)
+bist  TT     -7,557.3  -15,653   2,820 (0)   +9.1     0        0 (0)
+bist  FF     -5,824.7  -11,870   2,532 (0)   +5.0     0        0 (0)
+shift SS     -1,666.4  -2,368    2,186 (0)   +20.6    0        0 (0)
+shift TT     +1,499.3  0         0 (0)       +12.2    0        0 (0)
+shift FF     +3,231.8  0         0 (0)       +5.0     0        0 (0)
 ===== ====== ========= ========= =========== ======== ======== ===========
 
-The worst setup path in func and bist runs inside the parser front's stage 5. In shift the
-functional paths of the parser front still reach the scan flops' data pins at the 10 ns shift
-clock. OpenSTA passes no clock edge through a clock gate whose test enable is held at a
-constant, so in shift the report holds ``scan_en`` high at the scan flops' SE pins rather than
-at the port, and every register clock pin gets its arrival (13,127 of 13,127). Scan paths are
-timed only in shift, which makes its hold misses larger in number than in func. Sign-off's
-slack check reads -56.8, -101.9 and -129.0 ps of hold in shift at SS, TT and FF (run r09), and
-counts 6,555 failing setup endpoints of 27,964 in func at SS, 13 fewer than this report. Neither
-difference was examined.
+The worst setup path in func and bist runs inside the parser front's stage 5, from
+``u_parse.in_pass`` to ``u_parse.word[134]``. In shift the functional paths of the parser front
+still reach the scan flops' data pins at the 10 ns shift clock. OpenSTA passes no clock edge
+through a clock gate whose test enable is held at a constant, so in shift the report holds
+``scan_en`` high at the scan flops' SE pins rather than at the port. No register clock pin was
+left without an arrival in any mode. Hold passes at every corner in every mode, where r09's
+database missed by up to 129.0 ps at FF.
 
-On the routed wires of the present netlist (run r23, func at SS, before sign-off) the ECO stage
-read a worst setup slack of -11,677.9 ps, and -11,410.3 ps after its electrical repair, and a
-worst hold slack of -12.7 ps, which its hold repair took to +5.4 ps at SS and FF. TT and the
-other modes were not timed on that layout.
+Sign-off's slack check on r28 reads the same setup WNS in every mode and corner and the same hold
+WNS at SS and FF. It reads +12.2 ps of hold at TT in func and bist, where this report reads +9.1
+ps, and counts 6,213 failing setup endpoints of 31,878 in func at SS, 18 fewer than this report.
+Neither difference was examined. About 550 of those endpoints are the input paths listed under
+Port budgets.
 
 Known limitations and open items
 --------------------------------
@@ -379,41 +417,49 @@ Known limitations and open items
 The open items of sign-off stand in signoff/pending with their figures and causes. For the chip
 they mean the following.
 
-- Setup misses by about 10 ns at SS in func and bist, and by 2,015 ps in shift (run r09), in
-  the serial parser front of stage 5. The revised front passes the testbench but does not fit
-  the fixed outline. Integrated, it filled 84.2% of the core against the cap of 60% (run r22),
-  and after three attempts it still takes 2.19 times its area budget (runs r26 and r27f), so
-  the block keeps the serial front until the plan's front is revised again. The extractor's ranking
+- Setup misses by 10,723 ps at SS in func and bist, and by 1,666 ps in shift (run r28), in the
+  serial parser front of stage 5. The revised front passes the testbench but does not fit the
+  fixed outline. Integrated, it filled 84.2% of the core against the cap of 60% (run r22), and
+  after three attempts it still takes 2.19 times its area budget (runs r26 and r27f), so the
+  block keeps the serial front until the plan's front is revised again. The extractor's ranking
   and assembly and the event counters also miss, by up to 1,269.5 ps placed (run r21), in the
   whole design only.
-- Hold misses by up to 129.0 ps at FF on r09's layout, on the late gated branches of the
-  flow-state cache. On the routed wires of r23 the ECO stage met hold at SS and FF (+5.4 ps),
-  and TT was not timed. On r27's routed wires hold was +19.4 ps at SS, +1.0 ps at TT and -14.5
-  ps at FF before the ECO stage's repair, and +5.1 ps at SS and FF after it.
-- The core clock misses its skew and insertion targets on every layout measured (Clocks). Tree
-  pins saw up to 281.2 ps of slew at SS on r23's routed wires (81 pins over 60 ps) and 68.9 ps
-  with the tree of r24 on a global route (4 pins), and 157.7 ps (42 pins) on r27's routed wires
-  with that tree, against 60 ps. On r27's routed wires the insertion is 319.9 to 391.5 ps and
-  the skew 71.5 ps. One flow-state cache flop
-  missed its clock pulse width by 46.8 ps at SS (run r09).
-- On r23's extracted wires 5,059 pins broke the slew limit and 34 the capacitance limit before
-  the ECO stage's repair, and 1,374 and 7 after it (r09 at sign-off: 2,887 and 22). The worst
-  are synthesis buffer trees spread across the context bank region. The global route stage now
-  repairs the nets over a limit on the global routes. In run r27 it left none there, and its
-  routed wires still gave 1,526 slew misses (worst 456.8 ps) and 3 capacitance misses, 425 and
-  3 after the ECO stage's repair. The stage now repairs to 70% of the slew limit, which has not
-  been routed in detail yet.
-- The reset-gated valid outputs missed their 420 ps output budget by 458.6 ps at SS (run r09)
-  and have not been timed on routed wires since the reset pin moved (Port budgets).
+- The pass-through and stream inputs miss their input budgets at SS by up to 316.4 ps, and two
+  pass-through outputs (``pt_out_data[239]`` and ``pt_out_data[161]``) miss theirs by up to
+  12.6 ps (run r28, Port budgets). The input misses are counted with setup by sign-off and are
+  not in signoff/pending as port items.
+- The ECO stage's route of r28 ended after ten passes with 65 markers, 39 of them in one spot of
+  about 4 by 4 um at (22 to 26, 166 to 170) um among the descriptor FIFO's side-array read
+  multiplexers, where six of its hold cells went, and the other 26 north of context bank 0.
+  Sign-off reads them as eight DRC errors in four rules on the 95 of 475 windows that it ran and
+  six LVS shorts, one of them from VDD to a gated clock of the descriptor FIFO's side array. The
+  GDS of r28 is therefore not clean. The flow now repairs hold with a 25 ps margin on the global
+  routes and gives the ECO stage's route up to thirty passes, which has not run yet. DRC and LVS
+  took the macros as their LEF abstracts, and the kit has no LVS deck, so sign-off traces the metal
+  to the cells' pins and extracts no device.
+- The core clock misses its skew and insertion targets, 75.4 ps and 319.5 to 394.9 ps at SS
+  against 30 ps and 300 ps (run r28, Clocks). The tree has seven LVT cells from the pin to a
+  flop and reaches 99% of the flops only by 313.5 ps (run r24), and its balance aims every leaf
+  at the latest one, so the insertion cannot come under 300 ps with this tree. Tree pins saw up
+  to 157.7 ps of slew at SS on r27's routed wires with the same tree (42 pins over 60 ps). No
+  mode's constraints limit clock-path slew, so the project's clock slew check measures nothing,
+  and sign-off's clocks check holds that limit.
 - Port-register skew reached 154.6 ps against 47.2 ps at SS (run r09).
-- The static drop at the virus power is 2.66% on VDD and 2.50% on VSS by sign-off (run r09),
-  against 2.4%. The present grid has only the flow's estimate (run r25, Power).
-- One M2 spacing marker is left beside context bank 0 on r09's layout. The ECO stage's route of
-  r23 ended with no marker, and DRC and LVS have not run on it. r27's routing stage left 25
-  markers for an ECO route that was stopped. DRC of r09 ran on 95 of 475
-  windows, and DRC and LVS took the macros as their LEF abstracts.
-- The scan shift, four-state reset and BIST simulations passed on r23's final netlist (run
-  r27h), but that netlist has not been through sign-off's gate-level bench or equivalence.
+- 49 ports meet logic with no buffer between (``ahb_haddr`` and others, run r28). The flow inserts
+  no port buffer except on ``core_rst_n``.
+- Slew, capacitance and fanout pass at every corner, hold passes in every mode at every corner,
+  the clock pulse width passes, and the reset-gated valid outputs meet their budgets (run r28,
+  sign-off). The static drop at the virus power is 1.66% on VDD and 1.11% on VSS by sign-off
+  (run r28), against 2.4%, and the project's own IR report, with the 3% limit at 1.25 times the
+  virus power, has not run on r28 (Power).
+- The scan shift, four-state reset and BIST simulations passed on r28's hand-off netlist, and
+  sign-off's gate-level bench (22 of 22) and equivalence to the synthesized netlist (6 of 6)
+  passed on it. Sign-off's check of the final netlist against the RTL passes, but 15,900 of its
+  47,000 compare points rest on 20,000 random cycles, the descriptor FIFO macros' address inputs
+  first, so it is not a full proof. The equivalence and RTL checks compare only with
+  ``scan_en`` and ``test_mode`` at 0.
+- r28's stages up to global routing were built in the build folder of run r27, not from a clean
+  clone, and no release has been made from it.
 - Every figure that involves the SRAM macros rests on the kit's typical-only Liberty and the
   stated SRAM power, and is an estimate.
 - A ``bist_start`` held high through the end of a core reset starts a BIST run, and
