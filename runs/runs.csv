@@ -29,3 +29,4 @@ r26_front_area,2026-12-26,"ee07f4c to 0088c25 (model and audit), 5dbf1d4 and d62
 r27h_handoff_documents,2026-12-27,529cdd6 (RTL and bench) with the documents and cases of this record's commit,RTL simulation (bench and directed cases; no flow stage),,,,,,,"bench 15 of 15 on two cores (virus window 278.008 to 2210.376 ns, lost_cycles 0, latency_cycles 10); four cases in tests/cases pass (first word at edge R+3 after a core reset; a bist_start held through the reset starts a run); scan shift (32 chains, 14571 flops), four-state reset and BIST (5125 cycles, a planted fault refused in each of the 13 macros) pass on the netlist of r23's final database; the register port passes resets from 5.0 ns (core) and 6.0 ns (fabric) in 24 phases, against a derived chain of 8.9 ns and the 24 ns minimum"
 r27f_front_area,2026-12-27,"27fd541 (specification); 909014a, 696533f and 342984d (model); dfc7717, d2538d7 and 9bb3b83 (tests)",synthesis of the front alone at each step; placement and timing repair of the loop harness,+36.6 ps loop harness at SS with 5% OCV (repair aimed 150 ps beyond the clock; +69.6 ps on 529cdd6),0,,,,16218 um2 front alone with scan flops (16890 on 529cdd6; budget 7417),"third and last attempt at front-area: a look-ahead region end takes a pass of its own so the first pass reads no restart outcome, every pass writes its pieces (row I10), the pass register keeps the chunk restarts and one message outcome; 11908 flops (12876); parser unit test, make unit and make bench-revised pass (lost_cycles 0, latency_cycles 10); directed cases for rows I6 to I12, which planted faults of rows I6 to I11 fail; the parts that do not depend on the table take 8208 um2, above the budget alone; still 2.19 times the budget"
 r27_route_r24_tree_r25_grid,2026-12-27,"0e6a509 and 4b97fad (global route repair, ECO stage in the routing session) with the stages of r24 and r25; synthesized netlist equal to r23's by its stamp","detailed route and the ECO stage's repair (its incremental route stopped; fill, GDS and sign-off not run; routing database lost)",-11131.6 ps on the routed wires (SS),-24398874 ps on the routed wires (func SS),"+19.4 ps SS, +1.0 ps TT, -14.5 ps FF before the ECO repair; +5.1 ps SS and FF after it",0 at 42.97% of tracks,25 markers after the routing stage,26573 um2 with macros after global routing,"routed clock insertion 319.9 to 391.5 ps, skew 71.5 ps, tree pin slew 157.7 ps SS (42 pins over 60 ps) and 156.2 ps TT (26); electrical repair on global routes to 0 there, 1,526 slew and 3 capacitance misses on routed wires (worst 456.8 ps), 425 and 3 after the ECO repair; every routed miss at 60% to 100% of the limit on global routes, so a 70% target was tried (1,591 cells) and taken into the stage; detailed route 1 h 46 min; flow drop estimate 2.02% and 1.41% at 177.6 mW"
+r28_full_run,2026-12-27,89eed8c (stages; final checks rerun with 640d09c) in r27's build folder up to global routing,"sign-off, views, final checks, timing and IR reports (not from a clean clone)",-10723.0 ps at sign-off (func and bist SS),-23374065 ps (func SS),"+20.6 ps SS, +9.1 ps TT, +5.0 ps FF (all modes pass)",0 at 42.97% of tracks,"21 markers after the routing stage, 65 after the ECO route; DRC 8 errors, LVS 6 shorts",26853 um2 with macros after the ECO stage (61%),"detailed route 1 h 53 min (47.8 GB peak); routed wires 2 slew and 0 capacitance misses (r27: 1,526 and 3); ECO repair 25 cells, hold -15.4 to +5.0 ps; ECO route of the 25 changed nets 46 min; slew, capacitance, hold, pulse width and static drop (VDD 1.66%, VSS 1.11% at 102 mW) pass at sign-off; clock skew 75.4 ps and insertion 394.9 ps (own check); two pass-through outputs over budget by 12.6 ps; 49 ports without a buffer"
