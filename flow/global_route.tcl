@@ -261,13 +261,10 @@ set_max_transition $kit_slew_limit [current_design]
 
 # hold again on the parasitics of the global routes, so that detailed routing
 # takes the new cells; after detailed routing a repair costs a second full
-# route (run r07). The routed wires lost about 20 ps of hold against these
-# parasitics (+5.1 ps to -14.5 ps in run r27, to -15.4 ps in r28), and r28's ECO
-# stage put six of its fourteen hold cells into one crowded spot that its route
-# did not clear, so the margin here covers that loss
+# route (run r07)
 set masters [cell_masters]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 25 -allow_setup_violations -max_buffer_percent 10 -verbose
+repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 10 -verbose
 set_dont_use $hold_cells
 global_route -start_incremental
 legalize_new $masters
