@@ -433,8 +433,8 @@ they mean the following.
   multiplexers, where six of its hold cells went, and the other 26 north of context bank 0.
   Sign-off reads them as eight DRC errors in four rules on the 95 of 475 windows that it ran and
   six LVS shorts, one of them from VDD to a gated clock of the descriptor FIFO's side array. The
-  GDS of r28 is therefore not clean. The flow now repairs hold with a 25 ps margin on the global
-  routes and gives the ECO stage's route up to thirty passes, which has not run yet. DRC and LVS
+  GDS of r28 is therefore not clean. The flow now gives the ECO stage's route up to thirty passes,
+  which has not run yet. DRC and LVS
   took the macros as their LEF abstracts, and the kit has no LVS deck, so sign-off traces the metal
   to the cells' pins and extracts no device.
 - The core clock misses its skew and insertion targets, 75.4 ps and 319.5 to 394.9 ps at SS

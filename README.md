@@ -50,8 +50,8 @@ clocked late; two pass-through outputs over their budget by 12.6 ps; 49 ports wi
 the clock tree (skew 75.4 ps and insertion 394.9 ps against 30 ps and 300 ps) and three clock pins
 over the 60 ps slew limit at TT (74.9 ps); the port-register skew now passes;
 and the rtl check still compares 15,900 of its 47,000 points over random cycles rather than
-proving them. The flow's fixes for the markers (a 25 ps hold margin on global routes and up to
-thirty passes in the ECO stage's route) are in main and have not yet run.
+proving them. The flow's fix for the markers, up to thirty passes in the ECO stage's route, is in
+main and has not yet run.
 
 Figures come from run r28 (the stages of 89eed8c, its final checks run again with the fault
 planting of 640d09c; every row marked r28 below),
@@ -115,8 +115,7 @@ front of revision 1 has missed the outline three times, so closing setup needs a
 of the plan's front, which the present plan does not give; until then the design is not signed
 off. The extractor's ranking and assembly and the event counters also miss, only in the whole
 design. Next in the flow: a full `make signoff` from a clean clone with main's stages, which
-repair hold with a 25 ps margin on global routes and give the ECO stage's route up to thirty
-passes, to clear the routing markers and with them DRC and LVS, followed by `signoff run
+give the ECO stage's route up to thirty passes, to clear the routing markers and with them DRC and LVS, followed by `signoff run
 --release` for release 1.0; the input paths behind hold cells, whose hold repair must keep the
 setup margin of input paths (or whose registers must not be clocked late); port buffers on every
 switching port; the pass-through outputs' 12.6 ps; three clock pins over the slew limit at TT; the clock tree's skew (75.4 ps) and insertion (394.9 ps), which needs a shorter tree
