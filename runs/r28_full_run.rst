@@ -98,10 +98,17 @@ Sign-off
     OPEN  clocks       21 of 24 items passed, 7005 s
     PASS  constrained  26 of 26 items passed, 7006 s
     PASS  sdc          30 of 30 items passed, 7008 s
+    OPEN  routing      3 of 20 items passed, 8091 s
+    PASS  goals        4 of 4 items passed, 0 s
+    FAIL  record       13 of 20 items passed, 0 s
+    SIGNOFF FAIL l7p_slice (not signed off): 20 passed; failed: ir, drc, lvs, slack, record; open: routing, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The routing check was still running when this record was written, 2 h 13 min into the run, so
-the verdict line is not quoted here. DRC, LVS, slack and ir fail outside the pending list, so the
-verdict cannot be a pass.
+The run took 2 h 15 min. The routing check found no open net among 135,848 and 41 rule
+violations, 37 of them at the spot of the ECO stage's markers described above. The record check
+fails because runs/signoff.csv still holds r09's figures and seven of them moved beyond their
+tolerance (setup -10.723 ns against -11.071 ns, hold +5.0 ps against -129.0 ps, 119,110
+synthesized cells against 112,550, and cell area, wire length and endpoint counts); the run was
+not made with ``--record``.
 
 Against r09, the last sign-off, slew and capacitance now pass at every corner (2,887 slew and 22
 capacitance misses in r09), hold passes in every mode at SS, TT and FF (-129.0 ps at FF), the clock

@@ -21,8 +21,12 @@ the full `signoff` in the modes `func`, `shift` and `bist`, the hand-off views a
 final checks, with the stages of 89eed8c; main has since raised the global route stage's hold
 margin and the ECO stage's pass limit. Its stages up to global routing were built in the build
 folder of run r27 from the same content (equal stamps), not from a clean clone.
-Sign-off's routing check had not finished when these figures were written, so its verdict is not
-quoted here; DRC, LVS and setup fail outside the pending list, so it cannot be a pass.
+Its verdict:
+
+    SIGNOFF FAIL l7p_slice (not signed off): 20 passed; failed: ir, drc, lvs, slack, record; open: routing, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The ir check fails only because its pending row was no longer needed (now removed), and the
+record check because runs/signoff.csv still holds r09's figures, which r28 moved.
 
 The main miss is setup: the design's parser front is still the serial chain of 32 byte steps in
 stage 5, which misses the core clock by 10.7 ns at SS (r28). The revised front of the specification
@@ -73,7 +77,7 @@ and r27f (the revised front) and run r07 (the outline).
 | slew, capacitance, fanout | Liberty limits (320 ps, 92.16 fF) | pass at every corner | r28 sign-off | met |
 | buffer at every port | a buffer or pad | 49 ports meet logic directly (`ahb_haddr` and others) | r28 sign-off | open |
 | static IR at the virus power | <= 2.4% per rail (3% at 1.25 times) | VDD 1.66%, VSS 1.11% at 102 mW (TT, virus window; 34.0 mW of it the stated SRAM power, an assumption); the project's IR report on r28 had not run | r28 sign-off and IR report | met |
-| routing, DRC, LVS | clean | 65 router markers after the ECO stage's route; DRC: 8 errors in 4 rules on 95 of 475 windows (M4 bend and spacing, V4 and V1 spacing, all but one in the spot above); LVS: 6 shorts on those markers (no device extraction in the kit); sign-off's routing check had not finished | r28 sign-off | open |
+| routing, DRC, LVS | clean | 65 router markers after the ECO stage's route; DRC: 8 errors in 4 rules on 95 of 475 windows (M4 bend and spacing, V4 and V1 spacing, all but one in the spot above); LVS: 6 shorts on those markers (no device extraction in the kit); sign-off's routing check: no open net, 41 rule violations (37 at that spot) | r28 sign-off | open |
 | latency, stream in to descriptor out | <= 11 cycles | 10 (also 10 with the revised front) | r28 sign-off (bench); r22 | met |
 | lost cycles beyond the throughput rule | 0 | 0 in every run that measures it | r28 sign-off (bench) | met |
 | bench on RTL and netlists | all pass | 15 of 15 on RTL, 22 of 22 on the netlists | r28 sign-off | met |
@@ -116,7 +120,8 @@ of the plan's front, which the present plan does not give; until then the design
 off. The extractor's ranking and assembly and the event counters also miss, only in the whole
 design. Next in the flow: a full `make signoff` from a clean clone with main's stages, which
 give the ECO stage's route up to thirty passes, to clear the routing markers and with them DRC and LVS, followed by `signoff run
---release` for release 1.0; the input paths behind hold cells, whose hold repair must keep the
+--release` for release 1.0, with `SIGNOFF_ARGS=--record` so that runs/signoff.csv holds the
+new figures; the input paths behind hold cells, whose hold repair must keep the
 setup margin of input paths (or whose registers must not be clocked late); port buffers on every
 switching port; the pass-through outputs' 12.6 ps; three clock pins over the slew limit at TT; the clock tree's skew (75.4 ps) and insertion (394.9 ps), which needs a shorter tree
 than seven LVT cells from the pin (r24) and a balance that does not aim every leaf at the latest
