@@ -219,6 +219,10 @@ Not run
 The run did not start from a clean clone: its stages up to global routing are run r27's, built
 from the same content. The copy c28, cloned into an empty build folder, rebuilt synthesis
 (byte-equal netlist) and global routing (the same figures: WNS -10,446.3 ps, hold +5.1 ps, no
-slew or capacitance miss) before main's global route stage changed again; its detailed route has
-not run. ``make signoff`` was not run with ``SIGNOFF_ARGS=--record``, so runs/signoff.csv still
+slew or capacitance miss). A second global route there with a hold margin of 25 ps found 11,284
+endpoints under that margin and was stopped, and the margin stayed at 5 ps, because the clock tree
+stage's hold cells on the input pins (above) showed that more hold padding costs the input budgets.
+The detailed route of c28 has not run.
+
+``make signoff`` was not run with ``SIGNOFF_ARGS=--record``, so runs/signoff.csv still
 holds r09's figures. No ``signoff run --release`` was run.
