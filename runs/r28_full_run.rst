@@ -1,5 +1,5 @@
 r28: the present netlist through the ECO stage, fill, GDS and sign-off
-=====================================================================
+======================================================================
 
 Run r28 is the first run since r09 to take the design through every stage to sign-off. It
 continued in the build folder of run r27, whose stages up to global routing had been built from
@@ -26,7 +26,7 @@ ECO repair (same session)    5 min      2 slew and 0 capacitance violations on t
 ECO route (same session)     46 min     wires of 25 nets removed; 1,758 markers after the
                                         first pass, 65 after the tenth
 fill, supply check, GDS      3 min      514,880 filler cells; VDD and VSS connected
-sign-off and hand-off        over 2 h     sign-off beside views, final checks and timing
+sign-off and hand-off        2 h 15 min sign-off beside views, final checks and timing
                                         report (below)
 ============================ ========== ===================================================
 

@@ -172,7 +172,7 @@ Rumur (Debian package `rumur`) and a C compiler; it is not part of CI.
 | `make model` | the state cache's Murphi model of the revised pipeline (about 2 minutes on 6 threads), and two copies that must fail: one without the stage-8 bypass and one in which stage 5 uses its own count look-ahead in place of stage 4's |
 | `make place` | synthesis, floorplan, scan replacement, power grid, placement |
 | `make timing-report`, `make ir-report` | on the final database: setup and hold by mode and corner, and the static drop per rail at the virus power, at 1.25 times, in shift and in BIST (both are final checks of `make signoff`) |
-| `make signoff` | every stage to GDS (clock tree, routing, the ECO stage, fill), the full sign-off run, the hand-off views and the project's final checks (`make final-checks`); ran from a clean clone in r09 (4 h 04 min to the views, then the sign-off run); in r28 from the routing stage on (detailed route 1 h 53 min, ECO stage 51 min, fill and GDS 3 min, then sign-off for over 2 h beside the views and final checks); `SIGNOFF_ARGS=--record` also writes runs/signoff.csv |
+| `make signoff` | every stage to GDS (clock tree, routing, the ECO stage, fill), the full sign-off run, the hand-off views and the project's final checks (`make final-checks`); ran from a clean clone in r09 (4 h 04 min to the views, then the sign-off run); in r28 from the routing stage on (detailed route 1 h 53 min, ECO stage 51 min, fill and GDS 3 min, then sign-off, 2 h 15 min, beside the views and final checks); `SIGNOFF_ARGS=--record` also writes runs/signoff.csv |
 
 The project's own final checks (tests/final/run.sh, called by `make final-checks`) simulate a
 scan shift through every chain, a four-state reset run and BIST with a planted fault in each
