@@ -18,10 +18,9 @@ west.
 The design is not signed off, and release 1.0 has not been made. The last full run is r28
 (runs/r28_full_run.rst): the present netlist through detailed routing, the ECO stage, fill, GDS,
 the full `signoff` in the modes `func`, `shift` and `bist`, the hand-off views and the project's
-final checks, with the stages of 89eed8c; main has since raised the global route stage's hold
-margin and the ECO stage's pass limit. Its stages up to global routing were built in the build
-folder of run r27 from the same content (equal stamps), not from a clean clone.
-Its verdict:
+final checks, with the stages of 89eed8c; main has since raised the ECO stage's pass limit. Its
+stages up to global routing were built in the build folder of run r27 from the same content
+(equal stamps), not from a clean clone. Its verdict:
 
     SIGNOFF FAIL l7p_slice (not signed off): 20 passed; failed: ir, drc, lvs, slack, record; open: routing, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
@@ -49,8 +48,8 @@ The reset-gated valid outputs meet their port budgets. What r28 misses besides s
 markers left by the ECO stage's route, which sign-off reads as DRC and LVS errors (six shorts),
 39 of them in one spot of the descriptor FIFO's side array where six of the ECO stage's hold cells
 went; 552 input paths over their budgets at SS (worst `pt_in_data[155]` at -316.4 ps), behind
-hold cells that the hold repair, allowed to break setup, put on 814 input pins whose registers are
-clocked late; two pass-through outputs over their budget by 12.6 ps; 49 ports without a buffer;
+hold cells that the clock tree stage's hold repair, allowed to break setup, put on the input pins
+(814 in the final netlist) because their registers are clocked late against the mean arrival; two pass-through outputs over their budget by 12.6 ps; 49 ports without a buffer;
 the clock tree (skew 75.4 ps and insertion 394.9 ps against 30 ps and 300 ps) and three clock pins
 over the 60 ps slew limit at TT (74.9 ps); the port-register skew now passes;
 and the rtl check still compares 15,900 of its 47,000 points over random cycles rather than
@@ -58,8 +57,7 @@ proving them. The flow's fix for the markers, up to thirty passes in the ECO sta
 main and has not yet run.
 
 Figures come from run r28 (the stages of 89eed8c, its final checks run again with the fault
-planting of 640d09c; every row marked r28 below),
-runs r08 and r09 (the last sign-off before r28, on the RTL frozen at 01d0fde), the CI rehearsal
+planting of 640d09c; every row marked r28 below), runs r08 and r09 (the last sign-off before r28, on the RTL frozen at 01d0fde), the CI rehearsal
 of 33289a8 (bench, mutants and coverage of the present RTL, the same RTL as r28), runs r22, r26
 and r27f (the revised front) and run r07 (the outline).
 
