@@ -193,8 +193,20 @@ The project's timing report (``make timing-report``, the views' SPEF of each cor
 
 No register clock pin was left untimed in any mode.
 
-The project's IR report (``make ir-report``) reads sign-off's power and runs after it; it had not
-run when this record was written.
+The project's IR report (``make ir-report``) reads sign-off's power and runs after it, with the
+scan shift and BIST activity of the final netlist dumped from Icarus::
+
+    PASS ir virus: 1.00   VDD     102.16    10.88    1.55     2.4  clkbuf_4_5_0_core_clk (21.7080, 175.2300)
+    PASS ir virus: 1.00   VSS     102.16     7.26    1.04     2.4  macro_clock_buffer_7 (216.2700, 28.0800)
+    PASS ir virus: 1.25   VDD     127.70    13.59    1.94     3.0  clkbuf_4_5_0_core_clk (21.7080, 175.2300)
+    PASS ir virus: 1.25   VSS     127.70     9.08    1.30     3.0  macro_clock_buffer_7 (216.2700, 28.0800)
+    PASS ir shift: 1.00   VDD      12.97     1.17    0.17     2.4  clkbuf_4_5_0_core_clk (21.7080, 175.2300)
+    PASS ir shift: 1.00   VSS      12.97     1.09    0.16     2.4  u_data_fifo.g_macro\[1\].rf.macro (223.2040, 16.0800)
+
+(columns: scale, rail, power in mW, worst drop in mV and in percent, limit in percent, worst
+instance). The virus drop holds at 1.25 times its power with the grid of run r25, on the same
+database on which sign-off read hold as met and setup as missed (above). The BIST workload and
+the refusal of the virus at twice its power had not finished when this record was written.
 
 Before and after
 ~~~~~~~~~~~~~~~~
