@@ -25,9 +25,8 @@ timing-report``), all on one final database. Its stages up to global routing wer
 build folder of run r27 from the same content, not from a clean clone. The pins, the clock
 arrival, the timing by mode, the scan chains and BIST below come from r28's database and views,
 and the port budgets, static drop and DRC and LVS from r28's sign-off. The mean clock arrival,
-the port-register skew, the clock-path slew, the project's own IR report and the split of the
-power by group are not measured by r28 and are given from the run named beside each (r09 or
-r27). Run r09 is the last run before r28 to pass through sign-off.
+the IR report's BIST row and the split of the
+power by group are not measured by r28 and are given from the run named beside each (r09). Run r09 is the last run before r28 to pass through sign-off.
 
 Pins
 ----
@@ -174,9 +173,8 @@ input paths under setup, within its 6,213 failing endpoints in func at SS, not a
 Until they are repaired, the pass-through and stream inputs need up to 316.4 ps more than their
 budgets at SS, and the chip should time them from the Liberty views.
 
-Registers on port paths were clocked up to 154.6 ps away from the mean arrival at SS on r09's
-final layout, against a target of 47.2 ps (run r09, sign-off). r28's sign-off figure is not
-given here. The Liberty views carry each port's own timing, so the chip times the ports from
+Registers on port paths are clocked within 47.2 ps of the mean arrival at every corner (run r28,
+sign-off); on r09's final layout they were up to 154.6 ps away at SS. The Liberty views carry each port's own timing, so the chip times the ports from
 them rather than from the budgets alone.
 
 Resets
@@ -316,26 +314,25 @@ Workload  Source of the activity             Power (mW) VDD drop     VSS drop   
 ========= ================================== ========== ============ ============ =========
 virus     sign-off's power run on the final  102        1.66% (11.6  1.11% (7.8   r28,
           netlist, sign-off's own ir check              mV)          mV)          sign-off
-virus     sign-off's power run on the final  101.5      2.56% (17.9  2.44% (17.1  r09, own
+virus     sign-off's power run on the final  102.16     1.55% (10.9  1.04% (7.3   r28, own
           netlist over the virus window                 mV)          mV)          report
-virus,    the same, scaled                   126.8      3.19%        3.05%        r09, own
-1.25                                                                              report
-virus     sign-off's own ir check            101.5      2.66% (18.6  2.50% (17.5  r09,
-                                                        mV)          mV)          sign-off
+virus,    the same, scaled                   127.70     1.94% (13.6  1.30% (9.1   r28, own
+1.25                                                    mV)          mV)          report
+shift     the scan shift run on the final     12.97     0.17%        0.16%        r28, own
+          netlist at 100 MHz                                                      report
 bist      the BIST run on the final netlist   45.0      2.11%        2.07%        r09, own
                                                                                   report
-shift     the scan shift run on the final     14.1      0.27%        0.32%        r09, own
-          netlist at 100 MHz                                                      report
+virus     sign-off's own ir check            101.5      2.66% (18.6  2.50% (17.5  r09,
+                                                        mV)          mV)          sign-off
 ========= ================================== ========== ============ ============ =========
 
 At the virus power the drop of r28 passes with room on both rails, against 2.66% and 2.50% on r09's
 layout and grid. The worst VDD point of r28 is a core clock buffer at (21.7, 175.2) um in the
 north-west corner, at the north end of the pass-through column, and the worst VSS point a macro
 clock buffer at (216.3, 28.1) um in the south-east, beside the payload FIFO. The project's own IR
-report (the virus at 1.25 times its power, BIST and shift) has not been run on r28, so those rows
-are r09's, and the 3% limit at 1.25 times the virus power has not been checked on the present grid.
-Scaled by 1.25, sign-off's figures of r28 would be 2.08% and 1.39%, within 3%, but that assumes the
-drop scales with the power and is an estimate. Of r09's virus power, 34.0 mW is the assumed SRAM
+report on r28 gives 1.55% and 1.04% at the virus power and 1.94% and 1.30% at 1.25 times, within
+2.4% and 3%, and 0.17% and 0.16% in scan shift. Its BIST workload had not finished when these
+notes were written, so the BIST row is r09's. Of r09's virus power, 34.0 mW is the assumed SRAM
 power, 17.1 mW the clock network, 14.2 mW the registers and 34.2 mW other logic. On r09 the
 project's report and sign-off's check used the same per-instance power and the same bump feeds and
 differed by 0.06 to 0.10 points, which was not examined. BIST drops nearly as much as the virus on
@@ -440,18 +437,17 @@ they mean the following.
 - The core clock misses its skew and insertion targets, 75.4 ps and 319.5 to 394.9 ps at SS
   against 30 ps and 300 ps (run r28, Clocks). The tree has seven LVT cells from the pin to a
   flop and reaches 99% of the flops only by 313.5 ps (run r24), and its balance aims every leaf
-  at the latest one, so the insertion cannot come under 300 ps with this tree. Tree pins saw up
-  to 157.7 ps of slew at SS on r27's routed wires with the same tree (42 pins over 60 ps). No
-  mode's constraints limit clock-path slew, so the project's clock slew check measures nothing,
-  and sign-off's clocks check holds that limit.
-- Port-register skew reached 154.6 ps against 47.2 ps at SS (run r09).
+  at the latest one, so the insertion cannot come under 300 ps with this tree. Three clock pins
+  exceed the 60 ps slew limit at TT in every mode, worst 74.9 ps at ``u_extract.beat[1]`` (run
+  r28, sign-off). No mode's constraints limit clock-path slew, so the project's clock slew check
+  measures nothing, and sign-off's clocks check holds that limit.
 - 49 ports meet logic with no buffer between (``ahb_haddr`` and others, run r28). The flow inserts
   no port buffer except on ``core_rst_n``.
 - Slew, capacitance and fanout pass at every corner, hold passes in every mode at every corner,
   the clock pulse width passes, and the reset-gated valid outputs meet their budgets (run r28,
   sign-off). The static drop at the virus power is 1.66% on VDD and 1.11% on VSS by sign-off
-  (run r28), against 2.4%, and the project's own IR report, with the 3% limit at 1.25 times the
-  virus power, has not run on r28 (Power).
+  (run r28), against 2.4%, and 1.94% and 1.30% at 1.25 times the virus power by the project's
+  own IR report, against 3% (Power).
 - The scan shift, four-state reset and BIST simulations passed on r28's hand-off netlist, and
   sign-off's gate-level bench (22 of 22) and equivalence to the synthesized netlist (6 of 6)
   passed on it. Sign-off's check of the final netlist against the RTL passes, but 15,900 of its
