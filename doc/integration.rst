@@ -25,8 +25,8 @@ timing-report``), all on one final database. Its stages up to global routing wer
 build folder of run r27 from the same content, not from a clean clone. The pins, the clock
 arrival, the timing by mode, the scan chains and BIST below come from r28's database and views,
 and the port budgets, static drop and DRC and LVS from r28's sign-off. The mean clock arrival,
-the IR report's BIST row and the split of the
-power by group are not measured by r28 and are given from the run named beside each (r09). Run r09 is the last run before r28 to pass through sign-off.
+the IR report's BIST row and the split of the power by group are not measured by r28 and are
+given from run r09, the last run before r28 to pass through sign-off.
 
 Pins
 ----
