@@ -24,8 +24,8 @@ func, shift and bist, the project's final checks and its timing report (``make
 timing-report``), all on one final database. Its stages up to global routing were built in the
 build folder of run r27 from the same content, not from a clean clone. The pins, the clock
 arrival, the timing by mode, the scan chains and BIST below come from r28's database and views,
-and the port budgets, static drop and DRC and LVS from r28's sign-off. The mean clock arrival,
-the IR report's BIST row and the split of the power by group are not measured by r28 and are
+and the port budgets, static drop and DRC and LVS from r28's sign-off. The mean clock arrival
+and the split of the power by group are not measured by r28 and are
 given from run r09, the last run before r28 to pass through sign-off.
 
 Pins
@@ -320,7 +320,7 @@ virus,    the same, scaled                   127.70     1.94% (13.6  1.30% (9.1 
 1.25                                                    mV)          mV)          report
 shift     the scan shift run on the final     12.97     0.17%        0.16%        r28, own
           netlist at 100 MHz                                                      report
-bist      the BIST run on the final netlist   45.0      2.11%        2.07%        r09, own
+bist      the BIST run on the final netlist   54.07     0.69%        0.83%        r28, own
                                                                                   report
 virus     sign-off's own ir check            101.5      2.66% (18.6  2.50% (17.5  r09,
                                                         mV)          mV)          sign-off
@@ -331,8 +331,7 @@ layout and grid. The worst VDD point of r28 is a core clock buffer at (21.7, 175
 north-west corner, at the north end of the pass-through column, and the worst VSS point a macro
 clock buffer at (216.3, 28.1) um in the south-east, beside the payload FIFO. The project's own IR
 report on r28 gives 1.55% and 1.04% at the virus power and 1.94% and 1.30% at 1.25 times, within
-2.4% and 3%, and 0.17% and 0.16% in scan shift. Its BIST workload had not finished when these
-notes were written, so the BIST row is r09's. Of r09's virus power, 34.0 mW is the assumed SRAM
+2.4% and 3%, and 0.17% and 0.16% in scan shift. BIST gives 0.69% and 0.83%. Of r09's virus power, 34.0 mW is the assumed SRAM
 power, 17.1 mW the clock network, 14.2 mW the registers and 34.2 mW other logic. On r09 the
 project's report and sign-off's check used the same per-instance power and the same bump feeds and
 differed by 0.06 to 0.10 points, which was not examined. BIST drops nearly as much as the virus on

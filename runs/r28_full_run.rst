@@ -205,8 +205,14 @@ scan shift and BIST activity of the final netlist dumped from Icarus::
 
 (columns: scale, rail, power in mW, worst drop in mV and in percent, limit in percent, worst
 instance). The virus drop holds at 1.25 times its power with the grid of run r25, on the same
-database on which sign-off read hold as met and setup as missed (above). The BIST workload and
-the refusal of the virus at twice its power had not finished when this record was written.
+database on which sign-off read hold as met and setup as missed (above). The BIST workload passes
+and the virus at twice its power is refused, as the report requires::
+
+    PASS ir bist: 1.00   VDD      54.07     4.86    0.69     2.4  FILLER_669_3725 (203.3640, 182.7900)
+    PASS ir bist: 1.00   VSS      54.07     5.79    0.83     2.4  u_data_fifo.g_macro\[1\].rf.macro (223.2040, 16.0800)
+    PASS ir-report: the virus at twice its power refused
+
+The row ir-report was removed from the pending list.
 
 Before and after
 ~~~~~~~~~~~~~~~~

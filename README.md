@@ -74,7 +74,7 @@ and r27f (the revised front) and run r07 (the outline).
 | clock slew, every corner | 60 ps | 74.9 ps at TT at `u_extract.beat[1]`, 3 of 14,591 clock pins over, in every mode (492.6 ps and 259 pins in r09) | r28 sign-off | open |
 | slew, capacitance, fanout | Liberty limits (320 ps, 92.16 fF) | pass at every corner | r28 sign-off | met |
 | buffer at every port | a buffer or pad | 49 ports meet logic directly (`ahb_haddr` and others) | r28 sign-off | open |
-| static IR at the virus power | <= 2.4% per rail (3% at 1.25 times) | VDD 1.66%, VSS 1.11% at 102 mW (TT, virus window; 34.0 mW of it the stated SRAM power, an assumption); the project's IR report gives 1.55% and 1.04%, and 1.94% and 1.30% at 1.25 times (127.7 mW), worst at a clock buffer near the north-west corner (VDD) and a macro clock buffer in the south-east (VSS); scan shift 0.17% and 0.16% | r28 sign-off and IR report | met |
+| static IR at the virus power | <= 2.4% per rail (3% at 1.25 times) | VDD 1.66%, VSS 1.11% at 102 mW (TT, virus window; 34.0 mW of it the stated SRAM power, an assumption); the project's IR report gives 1.55% and 1.04%, and 1.94% and 1.30% at 1.25 times (127.7 mW), worst at a clock buffer near the north-west corner (VDD) and a macro clock buffer in the south-east (VSS); scan shift 0.17% and 0.16%, BIST 0.69% and 0.83%; the virus at twice its power is refused | r28 sign-off and IR report | met |
 | routing, DRC, LVS | clean | 65 router markers after the ECO stage's route; DRC: 8 errors in 4 rules on 95 of 475 windows (M4 bend and spacing, V4 and V1 spacing, all but one in the spot above); LVS: 6 shorts on those markers (no device extraction in the kit); sign-off's routing check: no open net, 41 rule violations (37 at that spot) | r28 sign-off | open |
 | latency, stream in to descriptor out | <= 11 cycles | 10 (also 10 with the revised front) | r28 sign-off (bench); r22 | met |
 | lost cycles beyond the throughput rule | 0 | 0 in every run that measures it | r28 sign-off (bench) | met |
