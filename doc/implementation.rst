@@ -400,6 +400,8 @@ corners:
   over the whole die, so the route took 46 minutes for 25 changed cells (run r28). Its first
   pass left 1,758 markers, where a first pass with the old wires left in place had shown
   15,284 at half way (run r27), and its tenth left 65, against 21 after the routing stage.
+  The route now has up to thirty passes, and it is left out when the repair changed no
+  cell, so that the routing stage's wires stand as they are.
 
 Constraints by mode
 -------------------

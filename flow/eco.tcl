@@ -106,11 +106,15 @@ global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 # the router's first two passes cover the whole die and later ones only the
 # markers, at 1 to 3 minutes each; ten passes left 65 markers, still falling
 # slowly (run r28), so the last stage of routing gets up to thirty
-detailed_route \
-    -output_drc $reports/drc.rpt \
-    -drc_report_iter_step 5 \
-    -droute_end_iter 30 \
-    -verbose 1
+if {[llength $changed]} {
+    detailed_route \
+        -output_drc $reports/drc.rpt \
+        -drc_report_iter_step 5 \
+        -droute_end_iter 30 \
+        -verbose 1
+} else {
+    puts "eco: no cell changed, so the routes stand"
+}
 
 set antennas [check_antennas -report_file $reports/antenna.txt]
 puts "eco: $antennas antenna violations after detailed route"
