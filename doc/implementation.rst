@@ -466,7 +466,14 @@ Signal nets are routed on M1 to M7 and clocks on M4 to M7. M8 and M9 carry only 
 mesh. Global routing stops the flow on any overflow. It takes a layer adjustment of 0.15 on
 M2 to M7, below the placement estimate's 0.25, because at 0.25 the overflow along the west
 side of the context banks did not clear, with under half of all tracks in use (run r05).
-The global routes are then used to repair electrical limits, and the moved cells are
+Before the first global route, every port that still meets a cell other than a buffer, an
+inverter or a delay cell gets a ``BUFx4`` beside its pin (83 ports in trial C of run r30: AHB
+inputs and read data, scan ends, test and BIST controls, some stream keep bits and the three
+reset-gated outputs). The clock tree stage's hold repair has by then put delay cells on most
+input pins, which count as buffers. Buffers at every port, inserted at placement with
+``buffer_ports`` (2,123 cells), left global routing with overflow after 18 extra iterations
+where it had cleared in 7 (run r30, trial B), most likely in the pass-through column, where
+513 pins share 33 um of each edge. The global routes are then used to repair electrical limits, and the moved cells are
 legalized and their nets routed again incrementally. Synthesis buffer trees that cross the
 context banks route at three to four times their half-perimeter, so on the global routes of
 run r23 3,010 pins broke the slew limit that the placement estimate had passed. A repair

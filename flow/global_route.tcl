@@ -32,6 +32,74 @@ for {set round 0} {$round < 4} {incr round} {
 }
 set_dont_use $hold_cells
 
+# a buffer at each port that still meets a cell other than a buffer, once the
+# clock tree stage's hold repair has put its delay cells on the inputs, and
+# before the electrical repair below sizes the nets. Sign-off found 49 such
+# ports in run r28. Buffers at every port, inserted at placement, left global
+# routing with overflow after 18 extra iterations where it had cleared in 7
+# (run r30), most likely in the pass-through column, whose 513 pins share
+# 33 um at each end
+proc is_buffer {inst} {
+    string match {[BI][UN][FV]*} [[$inst getMaster] getName]
+}
+
+proc bare_port {bterm} {
+    set net [$bterm getNet]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![is_buffer $inst] && ![string match HB* [[$inst getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set block [ord::get_db_block]
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports
+        || ![bare_port $bterm]} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block $port_buffer port_buffer_$port_buffers]
+    set inner [odb::dbNet_create $block port_buffer_net_$port_buffers]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $inner
+        $inst setDoNotTouch $kept
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [$port_buffer getWidth], ([$box xMin] + [$box xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$port_buffer getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
+}
+puts "route: $port_buffers port buffers"
+
+# the new nets are stale in the placement estimate, and repair stops on them
+# (EST-0104, inconsistent parasitics state) until it is made again
+estimate_parasitics -placement
+
 # electrical limits on placement wires first, then on the global routes below
 repair_design
 detailed_placement
