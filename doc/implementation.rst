@@ -322,13 +322,21 @@ size every tree net at SS, the nets into leaf drivers to 50 ps and those above t
 and never split one, since every way of splitting loads tried in run r17 either diverged or
 built chains up to 19 levels deep.
 
-The tree is balanced on the parasitics of global routes in the routing stage, because the
+The tree is balanced twice, first on placement wires in the clock tree stage, before hold
+repair, and again on the parasitics of global routes in the routing stage, because the
 west half of the tree arrives up to 48 ps later there than the placement estimate puts it.
-Each leaf driver (gate, ungated leaf or macro leaf) is judged by the mean arrival at its
+Balanced only on global routes, after the hold repair, the tree's mean arrival moved later,
+and the delay cells that the repair had placed on input paths against early leaves became
+surplus: in run r28 three on ``pt_in_data[155]`` gave 662 ps at SS and left 220 ps of spare
+hold at FF, and 552 input paths missed setup. With the first balance, the global routes of
+run r30 (trial D) showed no failing ``pt_in_data`` path where r29's showed 475, for 4,410
+delay buffers in all against 1,581. Each leaf driver (gate, ungated leaf or macro leaf) is judged by the mean arrival at its
 pins, and one that is early against the arrival that 99% of the pins reach gets ``BUFx4``
 delay cells in front of it, in three incrementally routed passes. After the first pass each
 pass takes its step from the delay that the previous pass's cells gave (23 to 27 ps, not the
-30 ps assumed before). The balance only adds delay, so it cannot lower insertion.
+30 ps assumed before). The balance only adds delay, so it cannot lower insertion. A net
+that feeds a delay chain is not a trunk net, but the net from the last buffer of a chain to
+a leaf buffer still counts as one (137 trunk nets in trial D against 50).
 
 On the placement of run r23 (the present netlist) the tree of run r17 and that of run r24 give
 these figures on a fresh global route of the routing stage's result, at SS without OCV,
@@ -467,9 +475,9 @@ mesh. Global routing stops the flow on any overflow. It takes a layer adjustment
 M2 to M7, below the placement estimate's 0.25, because at 0.25 the overflow along the west
 side of the context banks did not clear, with under half of all tracks in use (run r05).
 Before the first global route, every port that still meets a cell other than a buffer, an
-inverter or a delay cell gets a ``BUFx4`` beside its pin (83 ports in trial C of run r30: AHB
-inputs and read data, scan ends, test and BIST controls, some stream keep bits and the three
-reset-gated outputs). The clock tree stage's hold repair has by then put delay cells on most
+inverter or a delay cell gets a ``BUFx4`` beside its pin (93 ports in trial D of run r30,
+83 in trial C: AHB inputs and read data, scan ends, test and BIST controls, some stream keep
+bits and the three reset-gated outputs). The clock tree stage's hold repair has by then put delay cells on most
 input pins, which count as buffers. Buffers at every port, inserted at placement with
 ``buffer_ports`` (2,123 cells), left global routing with overflow after 18 extra iterations
 where it had cleared in 7 (run r30, trial B), most likely in the pass-through column, where

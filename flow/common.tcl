@@ -181,3 +181,141 @@ proc replace_with_scan_flops {block scan_enable keep} {
     }
     return $replaced
 }
+# only new and resized cells are legalized. A neighbour that the legalizer
+# moved had its nets routed again, and in the crowded channels of the context
+# banks a route that changed shape lost up to 52 ps of the delay that the
+# hold repair had counted on, on paths that the repair had not touched (run r11)
+proc cell_masters {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters $inst [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+proc legalize_new {masters} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $inst]
+            && [dict get $masters $inst] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# clock balance. Every core clock pin hangs from one leaf driver, a gate or a buffer, judged
+# by the mean arrival at its pins. A driver that is early against the arrival
+# of the latest 1% of the pins gets BUFx4 delay buffers in front, in three
+# passes against the same goal. The first pass counts 30 ps a buffer and each
+# later pass the delay that the buffers of the pass before it gave on average,
+# since a BUFx4 beside its load gave 23 to 27 ps on global routes (run r24)
+proc clock_leaves {} {
+    set sums {}
+    set arrivals {}
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        lappend arrivals $arrival
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        dict lappend sums [sta::sta_to_db_inst [get_cells -of_objects $driver]] $arrival
+    }
+    set leaves {}
+    dict for {inst values} $sums {
+        dict set leaves $inst [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    set arrivals [lsort -real $arrivals]
+    return [list $leaves [lindex $arrivals [expr {int(0.99 * [llength $arrivals])}]]]
+}
+
+# delay buffers and their nets are named by the stage, so that the builder's
+# two passes can be told apart. On global routes the incremental router takes
+# the new nets and the estimate is read from the routes
+proc balance_clock {stage routed} {
+    set block [ord::get_db_block]
+    set delays 0
+    set delay_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set delay_step 30.0
+    foreach pass {0 1 2} {
+        lassign [clock_leaves] leaves target
+        if {$pass == 0} {
+            set goal $target
+            set means [lsort -real [dict values $leaves]]
+            puts [format "%s: before the balance, leaf drivers %.1f to %.1f ps, 99%% of clock pins by %.1f ps" \
+                $stage [lindex $means 0] [lindex $means end] $goal]
+        }
+        set masters [cell_masters]
+        set counts {}
+        if {$routed} {
+            global_route -start_incremental
+        }
+        dict for {leaf arrival} $leaves {
+            set count [expr {int(($goal - $arrival + $delay_step / 3.0) / $delay_step)}]
+            if {$count > 0} {
+                dict set counts $leaf $count
+            }
+            set input [$leaf findITerm [expr {[string match ICG* [[$leaf getMaster] getName]] ? "CLK" : "A"}]]
+            lassign [$leaf getLocation] x y
+            for {set i 0} {$i < $count} {incr i} {
+                set buffer [odb::dbInst_create $block $delay_buffer ${stage}_clock_delay_buffer_$delays]
+                set net [odb::dbNet_create $block ${stage}_clock_delay_$delays]
+                $net setSigType CLOCK
+                [$buffer findITerm A] connect [$input getNet]
+                $input disconnect
+                $input connect $net
+                [$buffer findITerm Y] connect $net
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+                set input [$buffer findITerm A]
+                incr delays
+            }
+        }
+        legalize_new $masters
+        if {$routed} {
+            global_route -end_incremental
+        }
+
+        # the estimate from global routes leaves the nets that these edits touched
+        # marked as stale, and the hold repair then stopped with EST-0104
+        # (inconsistent parasitics state); the placement estimate clears the marks
+        estimate_parasitics -placement
+        if {$routed} {
+            estimate_parasitics -global_routing
+        }
+        set before $leaves
+        set leaves [lindex [clock_leaves] 0]
+        set means [lsort -real [dict values $leaves]]
+        puts [format "%s: balance pass %d, %d clock delay buffers for %.1f ps at %.1f ps each, leaf drivers %.1f to %.1f ps" \
+            $stage $pass $delays $goal $delay_step [lindex $means 0] [lindex $means end]]
+
+        # a buffer's delay is what its leaf gained beyond the drift of the leaves
+        # that got none, since legalization and the incremental route also move those
+        set gained 0.0
+        set added 0
+        set drift 0.0
+        set still 0
+        dict for {leaf arrival} $leaves {
+            if {![dict exists $before $leaf]} {
+                continue
+            }
+            set change [expr {$arrival - [dict get $before $leaf]}]
+            if {[dict exists $counts $leaf]} {
+                set gained [expr {$gained + $change}]
+                incr added [dict get $counts $leaf]
+            } else {
+                set drift [expr {$drift + $change}]
+                incr still
+            }
+        }
+        if {$still > 0} {
+            set gained [expr {$gained - $drift / $still * [dict size $counts]}]
+        }
+        if {$added > 0 && $gained > 5.0 * $added} {
+            set delay_step [expr {$gained / $added}]
+        }
+    }
+    return $delays
+}

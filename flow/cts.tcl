@@ -679,6 +679,14 @@ for {set pass 0} {$pass < 4} {incr pass} {
 detailed_placement
 estimate_parasitics -placement
 
+# the first balance runs before hold repair. Balanced only on global routes,
+# after the repair, the tree moved its mean arrival later, and the hold cells
+# that the repair had put on input paths against the early leaves became surplus:
+# three delay cells on pt_in_data[155] gave 662 ps at SS and 220 ps of spare
+# hold at FF, and 552 input paths missed setup (run r28)
+balance_clock cts 0
+estimate_parasitics -placement
+
 report_clock_skew -setup -digits 1 > $reports/skew.txt
 report_clock_skew -hold -digits 1 >> $reports/skew.txt
 report_clock_latency -digits 1 > $reports/latency.txt
@@ -726,6 +734,7 @@ foreach clock_port {core_clk fabric_clk} {
         set pending [lrange $pending 1 end]
         set buffers {}
         set others 0
+        set delay 0
         foreach iterm [$net getITerms] {
             if {[$iterm getIoType] ne "INPUT"} {
                 continue
@@ -736,8 +745,13 @@ foreach clock_port {core_clk fabric_clk} {
             } else {
                 incr others
             }
+            if {[string match *_clock_delay_buffer_* [$inst getName]]} {
+                set delay 1
+            }
         }
-        if {[llength $buffers] && $others == 0} {
+
+        # a delay chain in front of a leaf drives only buffers but is no trunk
+        if {[llength $buffers] && $others == 0 && !$delay} {
             assign_ndr -ndr clock_trunk -net [$net getName]
             incr trunk
         }
