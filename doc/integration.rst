@@ -171,7 +171,10 @@ than the setup margin at SS. The pass-through column holds the latest leaves of 
 ``pt_in_data`` paths miss, and at FF every port path meets its budget. Sign-off counts these
 input paths under setup, within its 6,213 failing endpoints in func at SS, not among the ports.
 Until they are repaired, the pass-through and stream inputs need up to 316.4 ps more than their
-budgets at SS, and the chip should time them from the Liberty views.
+budgets at SS, and the chip should time them from the Liberty views. The flow now balances the
+clock tree before its hold repair, and on the global routes of run r30 no ``pt_in_data`` path
+misses (475 in run r29); the ready inputs still miss, since they reach clock-gate enables
+through logic. This comes with the next full run and is not in the views on hand.
 
 Registers on port paths are clocked within 47.2 ps of the mean arrival at every corner (run r28,
 sign-off); on r09's final layout they were up to 154.6 ps away at SS. The Liberty views carry each port's own timing, so the chip times the ports from
@@ -429,8 +432,9 @@ they mean the following.
   multiplexers, where six of its hold cells went, and the other 26 north of context bank 0.
   Sign-off reads them as eight DRC errors in four rules on the 95 of 475 windows that it ran and
   six LVS shorts, one of them from VDD to a gated clock of the descriptor FIFO's side array. The
-  GDS of r28 is therefore not clean. The flow now gives the ECO stage's route up to thirty passes,
-  which has not run yet. DRC and LVS
+  GDS of r28 is therefore not clean. With up to thirty passes, the ECO stage's route of run r29
+  cleared every marker of its own and left the routing stage's 21, 16 of them signal wires
+  against supply straps on M3 north of context bank 0, on which sign-off has not yet run. DRC and LVS
   took the macros as their LEF abstracts, and the kit has no LVS deck, so sign-off traces the metal
   to the cells' pins and extracts no device.
 - The core clock misses its skew and insertion targets, 75.4 ps and 319.5 to 394.9 ps at SS
@@ -440,8 +444,9 @@ they mean the following.
   exceed the 60 ps slew limit at TT in every mode, worst 74.9 ps at ``u_extract.beat[1]`` (run
   r28, sign-off). No mode's constraints limit clock-path slew, so the project's clock slew check
   measures nothing, and sign-off's clocks check holds that limit.
-- 49 ports meet logic with no buffer between (``ahb_haddr`` and others, run r28). The flow inserts
-  no port buffer except on ``core_rst_n``.
+- 49 ports meet logic with no buffer between (``ahb_haddr`` and others, run r28). The global
+  route stage now buffers every such port (93 in run r30), which changes the hand-off netlist
+  and LEF at those pins in the next full run; it has not been routed or signed off.
 - Slew, capacitance and fanout pass at every corner, hold passes in every mode at every corner,
   the clock pulse width passes, and the reset-gated valid outputs meet their budgets (run r28,
   sign-off). The static drop at the virus power is 1.66% on VDD and 1.11% on VSS by sign-off
@@ -454,7 +459,8 @@ they mean the following.
   first, so it is not a full proof. The equivalence and RTL checks compare only with
   ``scan_en`` and ``test_mode`` at 0.
 - r28's stages up to global routing were built in the build folder of run r27, not from a clean
-  clone, and no release has been made from it.
+  clone, and no release has been made from it. Run r29 rebuilt the same stages from a clean clone
+  to the views, with the same figures up to the ECO stage, but has no sign-off verdict.
 - Every figure that involves the SRAM macros rests on the kit's typical-only Liberty and the
   stated SRAM power, and is an estimate.
 - A ``bist_start`` held high through the end of a core reset starts a BIST run, and
