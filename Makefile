@@ -32,7 +32,7 @@ STAMP = @flow/stamp.sh $@
 
 .PHONY: all libs synth floorplan scan pdn global place timing ir picture early \
 	check-floorplan ci-flow harness harness-extract bench-revised cts global_route route eco final gds views route-picture final-checks \
-	timing-report ir-report clean FORCE
+	timing-report ir-workloads ir-report clean FORCE
 all: place
 
 $(BUILD)/stamps/libs: FORCE
@@ -328,26 +328,41 @@ $(HANDOFF)/%/summary.txt: $(SPEFS)
 		> $(BUILD)/logs/report_timing_$(*D)_$(*F).log 2>&1 || (tail -20 $(BUILD)/logs/report_timing_$(*D)_$(*F).log; exit 1)
 	grep "^timing" $(BUILD)/logs/report_timing_$(*D)_$(*F).log
 
-# hand-off static drop of the final database: the virus at its power and 1.25
-# times it from sign-off's power report, and the scan shift and BIST runs of the
-# final checks on the netlist, dumped for their activity; the virus at twice its
-# power must fail
+# hand-off static drop of the final database: the scan shift and BIST runs of
+# the final checks on the netlist, dumped for their activity, which need no
+# sign-off figure and run beside it; then the virus at its power and 1.25 times
+# it from sign-off's power report. The virus at twice its power must fail. A
+# workload's log stays after a failed run, so the report reads its exit status
 IR := $(BUILD)/ir
-ir-report: $(VIEWS)/l7p_slice.v $(VIEWS)/l7p_slice_TT.spef $(BUILD)/final/cells.v $(BUILD)/final/chains.txt
+IR_WORKLOADS := shift bist
+ir-workloads: $(foreach workload,$(IR_WORKLOADS),$(IR)/$(workload).log)
+
+$(IR)/activity.vvp: $(VIEWS)/l7p_slice.v $(BUILD)/final/cells.v $(BUILD)/final/chains.txt
 	mkdir -p $(IR)
-	iverilog -g2012 -o $(IR)/activity.vvp tests/final/final_tb.sv flow/activity_dump.sv $(BUILD)/final/cells.v \
+	iverilog -g2012 -o $@ tests/final/final_tb.sv flow/activity_dump.sv $(BUILD)/final/cells.v \
 		$(VIEWS)/l7p_slice.v rtl/macro_models/*.sv > $(BUILD)/logs/ir_compile.log 2>&1 || (tail -20 $(BUILD)/logs/ir_compile.log; exit 1)
-	vvp -n $(IR)/activity.vvp +test=scan +chains=$(BUILD)/final/chains.txt +vcd=$(IR)/shift.vcd > $(BUILD)/logs/ir_sim_shift.log 2>&1
-	grep "^PASS scan" $(BUILD)/logs/ir_sim_shift.log
-	vvp -n $(IR)/activity.vvp +test=bist +vcd=$(IR)/bist.vcd > $(BUILD)/logs/ir_sim_bist.log 2>&1
-	grep "finish called" $(BUILD)/logs/ir_sim_bist.log
+
+IR_RUN_shift := +test=scan +chains=$(BUILD)/final/chains.txt
+IR_PASS_shift := ^PASS scan
+IR_RUN_bist := +test=bist
+IR_PASS_bist := finish called
+$(IR)/%.vcd: $(IR)/activity.vvp
+	vvp -n $< $(IR_RUN_$*) +vcd=$@.part > $(BUILD)/logs/ir_sim_$*.log 2>&1
+	grep "$(IR_PASS_$*)" $(BUILD)/logs/ir_sim_$*.log
+	mv $@.part $@
+
+$(IR)/%.log: $(IR)/%.vcd $(VIEWS)/l7p_slice_TT.spef
+	STAGE=8_final WORKLOAD=$* VCD=$< SPEF=$(VIEWS)/l7p_slice_TT.spef \
+		$(OPENROAD) flow/ir.tcl > $@ 2>&1; status=$$?; echo "ir.tcl exit status $$status" >> $@; \
+		grep -h "^PASS ir\|^FAIL ir\|rror" $@; exit $$status
+
+ir-report: ir-workloads
 	status=0; \
-	STAGE=8_final WORKLOAD=virus POWER=$(SIGNOFF_OUT)/power/instances.tsv $(OPENROAD) flow/ir.tcl > $(BUILD)/logs/ir_virus.log 2>&1 || status=1; \
-	for workload in shift bist; do \
-		STAGE=8_final WORKLOAD=$$workload VCD=$(IR)/$$workload.vcd SPEF=$(VIEWS)/l7p_slice_TT.spef \
-			$(OPENROAD) flow/ir.tcl > $(BUILD)/logs/ir_$$workload.log 2>&1 || status=1; \
+	for workload in $(IR_WORKLOADS); do \
+		test "$$(tail -n 1 $(IR)/$$workload.log)" = "ir.tcl exit status 0" || status=1; \
 	done; \
-	grep -h "^PASS ir\|^FAIL ir\|rror" $(BUILD)/logs/ir_virus.log $(BUILD)/logs/ir_shift.log $(BUILD)/logs/ir_bist.log; \
+	STAGE=8_final WORKLOAD=virus POWER=$(SIGNOFF_OUT)/power/instances.tsv $(OPENROAD) flow/ir.tcl > $(BUILD)/logs/ir_virus.log 2>&1 || status=1; \
+	grep -h "^PASS ir\|^FAIL ir\|rror" $(BUILD)/logs/ir_virus.log $(foreach workload,$(IR_WORKLOADS),$(IR)/$(workload).log); \
 	awk -F'\t' 'BEGIN {OFS = "\t"} NR > 1 {$$6 *= 2} {print}' $(SIGNOFF_OUT)/power/instances.tsv > $(IR)/doubled.tsv; \
 	if STAGE=8_final WORKLOAD=virus POWER=$(IR)/doubled.tsv REPORTS=$(IR)/doubled $(OPENROAD) flow/ir.tcl \
 		> $(BUILD)/logs/ir_doubled.log 2>&1 || ! grep -q "^FAIL ir virus: 1.25" $(BUILD)/logs/ir_doubled.log; then \
@@ -359,9 +374,10 @@ ir-report: $(VIEWS)/l7p_slice.v $(VIEWS)/l7p_slice_TT.spef $(BUILD)/final/cells.
 
 # every check at every level from the routed design, and beside it the views
 # and the project's own final checks, each a make target listed in
-# FINAL_CHECKS; the IR report reads sign-off's power and comes last
-# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
-FINAL_CHECKS ?= final-checks timing-report
+# FINAL_CHECKS; the IR report of the virus reads sign-off's power and comes last
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
+# --release compares with that record, so sign-off refuses the two in one run
+FINAL_CHECKS ?= final-checks timing-report ir-workloads
 SIGNOFF_OUT ?= build/signoff/l7p_slice
 SIGNOFF_ARGS ?=
 signoff: gds

@@ -573,8 +573,11 @@ views           ``flow/views.tcl``,        hand-off views
 route-picture   ``flow/picture.tcl``       routed layout picture
 timing-report   ``flow/report_timing.tcl`` setup and hold of the final database in each
                                            mode at each corner, one corner to a session
-ir-report       ``flow/ir.tcl``,           static drop of the final database for the
-                ``flow/activity_dump.sv``  virus, shift and BIST workloads, and the virus at
+ir-workloads    ``flow/ir.tcl``,           static drop of the final database for the
+                ``flow/activity_dump.sv``  shift and BIST workloads, from their netlist
+                                           simulations, beside sign-off
+ir-report       ``flow/ir.tcl``            the two workloads' results, the virus from
+                                           sign-off's power report, and the virus at
                                            twice its power, which must fail
 signoff         ``signoff``                GDS and views, then every sign-off check and
                                            the targets in ``FINAL_CHECKS``

@@ -15,17 +15,30 @@ west.
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been made. The last full run is r28
-(runs/r28_full_run.rst): the present netlist through detailed routing, the ECO stage, fill, GDS,
-the full `signoff` in the modes `func`, `shift` and `bist`, the hand-off views and the project's
-final checks, with the stages of 89eed8c; main has since raised the ECO stage's pass limit. Its
-stages up to global routing were built in the build folder of run r27 from the same content
-(equal stamps), not from a clean clone. Its verdict:
+The design is not signed off, and release 1.0 has not been made. The last full sign-off is that
+of run r28 (runs/r28_full_run.rst), with the stages of 89eed8c built in r27's build folder, not
+from a clean clone. Its verdict:
 
     SIGNOFF FAIL l7p_slice (not signed off): 20 passed; failed: ir, drc, lvs, slack, record; open: routing, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The ir check fails only because its pending row was no longer needed (now removed), and the
+The ir check failed only because its pending row was no longer needed (now removed), and the
 record check because runs/signoff.csv still holds r09's figures, which r28 moved.
+
+Run r29 (runs/r29_clean_clone.rst) ran `make signoff` from a clean clone of 55d9a03 with an
+empty build folder. Every stage to the ECO repair gave r28's figures, the ECO stage's route of
+up to thirty passes cleared every marker of its own and left the routing stage's 21, and the
+run reached the GDS in 3 h 57 min and the views in 4 h 08 min. Its sign-off run stopped at once,
+because `--release` compares figures with runs/signoff.csv and so cannot run together with
+`--record` (`SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of
+your own`). Release 1.0 therefore needs a `make signoff SIGNOFF_ARGS=--record` whose record is
+committed, and then a `signoff run --release` against it. A sign-off run with `--record` alone
+was started on r29's layout and had not finished when r29 was recorded, so r29 has no verdict.
+
+Since 55d9a03, main buffers every port that still meets logic in the global route stage
+(cf2747d) and balances the clock tree before hold repair (eba16b8), both judged at global route
+in run r30 and not yet routed in detail or signed off. The ECO stage skips its route when its
+repair changes no cell (f3925f3), and the IR report's scan shift and BIST workloads run beside
+sign-off.
 
 The main miss is setup: the design's parser front is still the serial chain of 32 byte steps in
 stage 5, which misses the core clock by 10.7 ns at SS (r28). The revised front of the specification
@@ -53,11 +66,14 @@ hold cells that the clock tree stage's hold repair, allowed to break setup, put 
 the clock tree (skew 75.4 ps and insertion 394.9 ps against 30 ps and 300 ps) and three clock pins
 over the 60 ps slew limit at TT (74.9 ps); the port-register skew now passes;
 and the rtl check still compares 15,900 of its 47,000 points over random cycles rather than
-proving them. The flow's fix for the markers, up to thirty passes in the ECO stage's route, is in
-main and has not yet run.
+proving them. In r29 the thirty passes of the ECO stage's route cleared the side array's
+markers, and the 21 that remain are the routing stage's (16 of them signal wires against supply
+straps on M3 north of context bank 0). In r30 the balance before hold repair left no failing
+`pt_in_data` path on the global routes (475 in r29), and 93 ports got a buffer.
 
 Figures come from run r28 (the stages of 89eed8c, its final checks run again with the fault
-planting of 640d09c; every row marked r28 below), runs r08 and r09 (the last sign-off before r28, on the RTL frozen at 01d0fde), the CI rehearsal
+planting of 640d09c; every row marked r28 below), run r29 (the clean clone of 55d9a03, to the
+views) and run r30 (global routes of the flow of eba16b8), runs r08 and r09 (the last sign-off before r28, on the RTL frozen at 01d0fde), the CI rehearsal
 of 33289a8 (bench, mutants and coverage of the present RTL, the same RTL as r28), runs r22, r26
 and r27f (the revised front) and run r07 (the outline).
 
@@ -68,14 +84,14 @@ and r27f (the revised front) and run r07 (the outline).
 | scan shift setup at SS | 10 ns | -1.666 ns (the parser front's functional paths into scan flops) | r28 sign-off | open |
 | hold at SS, TT, FF, every mode | >= 0 | passes; worst +20.6 ps SS, +9.1 ps TT, +5.0 ps FF in func (project's timing report) | r28 sign-off and timing report | met |
 | clock pulse width | >= 0 | passes | r28 sign-off | met |
-| port budgets | 380 ps in and 420 ps out (stream), 470 ps (pass-through), 900 ps (AHB) | outputs: two pass-through outputs over by 12.6 and 9.8 ps, the reset-gated valid outputs pass (+75.2 ps and better); inputs: 552 paths over at SS, worst `pt_in_data[155]` at -316.4 ps, behind hold cells on the input pins | r28 sign-off | open |
+| port budgets | 380 ps in and 420 ps out (stream), 470 ps (pass-through), 900 ps (AHB) | outputs: two pass-through outputs over by 12.6 and 9.8 ps, the reset-gated valid outputs pass (+75.2 ps and better); inputs: 552 paths over at SS, worst `pt_in_data[155]` at -316.4 ps, behind hold cells on the input pins; on the global routes of eba16b8's flow no `pt_in_data` path fails (475 with 55d9a03's, r29), and the ready inputs still do (28 and 22) | r28 sign-off; r30 (global routes, flow constraints) | open |
 | port-register skew at SS | 5% of the period (47.2 ps) | passes (154.6 ps in r09) | r28 sign-off | met |
 | clock skew and insertion at SS | under 30 ps, under 300 ps | 75.4 ps and 319.5 to 394.9 ps on the routed wires (own check) | r28 final checks | open |
 | clock slew, every corner | 60 ps | 74.9 ps at TT at `u_extract.beat[1]`, 3 of 14,591 clock pins over, in every mode (492.6 ps and 259 pins in r09) | r28 sign-off | open |
 | slew, capacitance, fanout | Liberty limits (320 ps, 92.16 fF) | pass at every corner | r28 sign-off | met |
-| buffer at every port | a buffer or pad | 49 ports meet logic directly (`ahb_haddr` and others) | r28 sign-off | open |
+| buffer at every port | a buffer or pad | 49 ports meet logic directly (`ahb_haddr` and others); the global route stage now buffers every port that meets logic (93 in r30, not yet signed off) | r28 sign-off; r30 | open |
 | static IR at the virus power | <= 2.4% per rail (3% at 1.25 times) | VDD 1.66%, VSS 1.11% at 102 mW (TT, virus window; 34.0 mW of it the stated SRAM power, an assumption); the project's IR report gives 1.55% and 1.04%, and 1.94% and 1.30% at 1.25 times (127.7 mW), worst at a clock buffer near the north-west corner (VDD) and a macro clock buffer in the south-east (VSS); scan shift 0.17% and 0.16%, BIST 0.69% and 0.83%; the virus at twice its power is refused | r28 sign-off and IR report | met |
-| routing, DRC, LVS | clean | 65 router markers after the ECO stage's route; DRC: 8 errors in 4 rules on 95 of 475 windows (M4 bend and spacing, V4 and V1 spacing, all but one in the spot above); LVS: 6 shorts on those markers (no device extraction in the kit); sign-off's routing check: no open net, 41 rule violations (37 at that spot) | r28 sign-off | open |
+| routing, DRC, LVS | clean | r29: 21 router markers after the ECO stage's 30 route passes, all of them the routing stage's (16 against supply straps on M3 north of context bank 0); r28: 65 router markers after the ECO stage's route; DRC: 8 errors in 4 rules on 95 of 475 windows (M4 bend and spacing, V4 and V1 spacing, all but one in the spot above); LVS: 6 shorts on those markers (no device extraction in the kit); sign-off's routing check: no open net, 41 rule violations (37 at that spot) | r29 ECO stage; r28 sign-off | open |
 | latency, stream in to descriptor out | <= 11 cycles | 10 (also 10 with the revised front) | r28 sign-off (bench); r22 | met |
 | lost cycles beyond the throughput rule | 0 | 0 in every run that measures it | r28 sign-off (bench) | met |
 | bench on RTL and netlists | all pass | 15 of 15 on RTL, 22 of 22 on the netlists | r28 sign-off | met |
@@ -116,17 +132,21 @@ Open work, most important first. Setup cannot close with the serial front, and t
 front of revision 1 has missed the outline three times, so closing setup needs a further revision
 of the plan's front, which the present plan does not give; until then the design is not signed
 off. The extractor's ranking and assembly and the event counters also miss, only in the whole
-design. Next in the flow: a full `make signoff` from a clean clone with main's stages, which
-give the ECO stage's route up to thirty passes, to clear the routing markers and with them DRC and LVS, followed by `signoff run
---release` for release 1.0, with `SIGNOFF_ARGS=--record` so that runs/signoff.csv holds the
-new figures; the input paths behind hold cells, whose hold repair must keep the
-setup margin of input paths (or whose registers must not be clocked late); port buffers on every
-switching port; the pass-through outputs' 12.6 ps; three clock pins over the slew limit at TT; the clock tree's skew (75.4 ps) and insertion (394.9 ps), which needs a shorter tree
-than seven LVT cells from the pin (r24) and a balance that does not aim every leaf at the latest
-one; and the rtl check's random comparison of the descriptor FIFO's macro inputs. The ECO stage's
-route redoes the router's pin access and two passes over the whole die, so it costs about 45
-minutes even for a few cells. Flat timing across a hierarchy does not apply: the design is one
-flat level.
+design. Next in the flow: a full `make signoff SIGNOFF_ARGS=--record` from a clean clone of
+main, whose global route stage now carries the port buffers and whose clock tree stage balances
+before hold repair, so that runs/signoff.csv holds its figures, and then `signoff run --release`
+for release 1.0. Such a run takes about 4 h 10 min to the views (r29) and, as in r28, about
+2 h 15 min of sign-off beside the views and final checks, so it must start as soon as the
+machine is ready. The routing stage's 21 markers, 16 of them signal wires against supply straps
+on M3 north of context bank 0, which neither ten nor thirty passes move and which need a
+floorplan or grid change there; the ready inputs `m_axis_desc_tready` and `m_axis_data_tready`,
+which reach clock-gate enables through logic; the pass-through outputs' 12.6 ps; three clock pins
+over the slew limit at TT; the clock tree's skew (75.4 ps) and insertion (394.9 ps), which needs a
+shorter tree than seven LVT cells from the pin (r24), since the balance only adds delay (4,410
+delay buffers in r30); and the rtl check's random comparison of the descriptor FIFO's macro
+inputs. The ECO stage's route redoes the router's pin access and two passes over the whole die,
+so it costs about 50 minutes even for a few cells (r29); it is now left out when the repair
+changes nothing. Flat timing across a hierarchy does not apply: the design is one flat level.
 
 Weaknesses found and not yet fixed: the reference's table walk takes a bare LF inside a
 Content-Length value as a line end without its digit checks, so that one table entry differs
@@ -140,8 +160,12 @@ specification's pipeline table and the state cache's entry count still name the 
 model's pass register replaced; the clock slew check reads no limit from the modes' constraints,
 which set none, so it measures nothing and sign-off's clocks check alone holds that limit; the
 project's timing report reads hold at TT as +9.1 ps where sign-off reads +12.2 ps, and 18 more
-failing setup endpoints in func at SS, which was not examined; and r28's stages up to global
-routing come from run r27's build folder, not a clean clone.
+failing setup endpoints in func at SS, which was not examined; r28's stages up to global
+routing come from run r27's build folder, not a clean clone, and r29, the clean clone, has no
+sign-off verdict; the clock tree stage counts the net from a delay chain's last buffer to a leaf
+buffer as a trunk net; the extra clock power of r30's delay buffers and their share of the
+virus drop have not been measured; and the global router's count of extra iterations moves
+with small changes (7 to 14 in r29 and r30), so a change can leave a run in overflow.
 
 ## Documents
 
@@ -169,8 +193,8 @@ Rumur (Debian package `rumur`) and a C compiler; it is not part of CI.
 | `make bench-revised` | the top-level testbench's 11 runs on the slice with the revised front (tests/unit/front_units.sv and the units under tests/harness) in place of the design's parser |
 | `make model` | the state cache's Murphi model of the revised pipeline (about 2 minutes on 6 threads), and two copies that must fail: one without the stage-8 bypass and one in which stage 5 uses its own count look-ahead in place of stage 4's |
 | `make place` | synthesis, floorplan, scan replacement, power grid, placement |
-| `make timing-report`, `make ir-report` | on the final database: setup and hold by mode and corner, and the static drop per rail at the virus power, at 1.25 times, in shift and in BIST (both are final checks of `make signoff`) |
-| `make signoff` | every stage to GDS (clock tree, routing, the ECO stage, fill), the full sign-off run, the hand-off views and the project's final checks (`make final-checks`); ran from a clean clone in r09 (4 h 04 min to the views, then the sign-off run); in r28 from the routing stage on (detailed route 1 h 53 min, ECO stage 51 min, fill and GDS 3 min, then sign-off, 2 h 15 min, beside the views and final checks); `SIGNOFF_ARGS=--record` also writes runs/signoff.csv |
+| `make timing-report`, `make ir-workloads`, `make ir-report` | on the final database: setup and hold by mode and corner; the static drop per rail in scan shift and in BIST from their netlist simulations (beside sign-off); and, from sign-off's power report, at the virus power and at 1.25 times, with the doubled virus refused |
+| `make signoff` | every stage to GDS (clock tree, routing, the ECO stage, fill), the full sign-off run, the hand-off views and the project's final checks (`make final-checks`); from a clean clone in r29, 3 h 57 min to the GDS and 4 h 08 min to the views (detailed route 1 h 32 min, ECO stage 1 h 00 min); sign-off took 2 h 15 min in r28, beside the views and final checks; `SIGNOFF_ARGS=--record` also writes runs/signoff.csv, and `--release` must be a later run of its own |
 
 The project's own final checks (tests/final/run.sh, called by `make final-checks`) simulate a
 scan shift through every chain, a four-state reset run and BIST with a planted fault in each
@@ -182,13 +206,14 @@ so; the clock slew limit stands in sign-off's clocks check.
 
 runs/signoff.csv is written by `signoff run --record` (through `make signoff
 SIGNOFF_ARGS=--record`) and holds the main figures of run r09, against which later runs are
-compared; r28 ran without it.
+compared; r28 ran without it, and r29's sign-off refused it together with `--release`.
 
 `make ci` (`.ci/run`) took 54 minutes from a clean clone of 33289a8 on this machine's 15
 cores (05:01 to 05:55 UTC), beside other runs, most of it mutants, coverage, synthesis and
-placement; every step passed, the directed cases included. Later commits change the global
-route, routing and ECO stages, the recipe of `make signoff` and the final checks' fault planting,
-none of which CI runs, and documents and run records.
+placement; every step passed, the directed cases included. Later commits change the clock
+tree, global route, routing and ECO stages, the recipe of `make signoff` and the IR report, and
+the final checks' fault planting, none of which CI runs, add procedures to flow/common.tcl that
+the stages CI runs do not call, and change documents and run records.
 
 `build/` is a work folder that nothing in the repository contains; on a development machine it
 may be a link to a cache folder.
