@@ -434,7 +434,8 @@ they mean the following.
   six LVS shorts, one of them from VDD to a gated clock of the descriptor FIFO's side array. The
   GDS of r28 is therefore not clean. With up to thirty passes, the ECO stage's route of run r29
   cleared every marker of its own and left the routing stage's 21, 16 of them signal wires
-  against supply straps on M3 north of context bank 0, on which sign-off has not yet run. DRC and LVS
+  against supply straps on M3 north of context bank 0. On r29's layout sign-off's LVS finds no
+  short and its DRC one error (a V1 corner spacing at (147.63, 147.05) um). DRC and LVS
   took the macros as their LEF abstracts, and the kit has no LVS deck, so sign-off traces the metal
   to the cells' pins and extracts no device.
 - The core clock misses its skew and insertion targets, 75.4 ps and 319.5 to 394.9 ps at SS

@@ -74,10 +74,46 @@ The sign-off run of ``make signoff`` stopped before any check::
 
 ``--release`` compares figures with runs/signoff.csv, so the record must be written by one run
 and the release bars applied by a later one. The README's release procedure now says so. The
-views, the final checks and the timing report ran after it as ``make signoff`` goes on past a
-failed sign-off. A sign-off run with ``--record`` alone was started by hand in the clone at
-19:47 and had not finished when this record was written. What had finished at the time of
-writing: FINISHED
+views, the final checks and the timing report ran after it, as ``make signoff`` goes on past a
+failed sign-off, and the IR report failed for want of sign-off's power report. A sign-off run
+with ``--record`` alone (8 jobs) was started by hand in the clone at 19:47, beside the final
+checks, the timing report and CI's rehearsal. Its checks that had ended when this record was
+written::
 
-Not run or not finished: the sign-off verdict of r29 and its runs/signoff.csv, the IR report
-(which reads sign-off's power report).
+    PASS  size         2 of 2 items passed, 32 s
+    PASS  structure    7 of 7 items passed, 51 s
+    PASS  design       14 of 14 items passed, 138 s
+    PASS  equiv        6 of 6 items passed, 415 s
+    PASS  bench        15 of 15 items passed, 480 s
+    PASS  coverage     4 of 4 items passed, 526 s
+    PASS  placement    4 of 4 items passed, 558 s
+    PASS  gatesim      22 of 22 items passed, 1591 s
+    OPEN  drc          3 of 4 items passed, 1638 s
+            fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2 end-cap : 23nm' at (147.63, 147.05) in l7p_slice; stock blocks have none [open: ...]
+    FAIL  lvs          7 of 8 items passed, 1722 s
+            fail pending/*: nothing fails under the pending row l7p_slice:lvs:*: remove the row
+    PASS  mutants      2 of 2 items passed, 1819 s
+    PASS  grid         7 of 7 items passed, 1876 s
+    LATER
+
+DRC on the 95 windows that sign-off reads fell from eight errors in four rules (r28) to one, a
+V1 corner spacing at (147.63, 147.05) um that has not yet been traced, and LVS finds no short,
+so its pending row is removed. The gate-level bench, equivalence, mutants, coverage and the grid
+pass as in r28.
+
+The project's timing report on the views' SPEF gives r28's figures::
+
+    timing func SS: setup wns -10723.0 ps, tns -23374058 ps, 6230 failing (569 at macros); hold wns 20.6 ps, tns 0 ps, 0 failing (0 at macros)
+    timing func TT: setup wns -7557.3 ps, tns -15659278 ps, 2950 failing (130 at macros); hold wns 9.1 ps, tns 0 ps, 0 failing (0 at macros)
+    timing func FF: setup wns -5824.7 ps, tns -11870002 ps, 2532 failing (0 at macros); hold wns 5.0 ps, tns 0 ps, 0 failing (0 at macros)
+
+The Makefile's new IR workloads (``make ir-workloads``, of the commit after 55d9a03) were run in
+the clone on r29's views and netlist and passed, with r28's figures::
+
+    PASS ir shift: 1.00   VDD      12.97     1.17    0.17     2.4  clkbuf_4_5_0_core_clk (21.7080, 175.2300)
+    PASS ir shift: 1.00   VSS      12.97     1.09    0.16     2.4  u_data_fifo.g_macro\[1\].rf.macro (223.2040, 16.0800)
+    PASS ir bist: 1.00   VDD      54.07     4.86    0.69     2.4  FILLER_669_3725 (203.3640, 182.7900)
+    PASS ir bist: 1.00   VSS      54.07     5.79    0.83     2.4  u_data_fifo.g_macro\[1\].rf.macro (223.2040, 16.0800)
+
+Not run or not finished: the rest of sign-off and with it r29's verdict and runs/signoff.csv,
+and the IR report of the virus.

@@ -68,7 +68,8 @@ over the 60 ps slew limit at TT (74.9 ps); the port-register skew now passes;
 and the rtl check still compares 15,900 of its 47,000 points over random cycles rather than
 proving them. In r29 the thirty passes of the ECO stage's route cleared the side array's
 markers, and the 21 that remain are the routing stage's (16 of them signal wires against supply
-straps on M3 north of context bank 0). In r30 the balance before hold repair left no failing
+straps on M3 north of context bank 0); on that layout sign-off's LVS finds no short and its DRC
+one error. In r30 the balance before hold repair left no failing
 `pt_in_data` path on the global routes (475 in r29), and 93 ports got a buffer.
 
 Figures come from run r28 (the stages of 89eed8c, its final checks run again with the fault
@@ -91,7 +92,7 @@ and r27f (the revised front) and run r07 (the outline).
 | slew, capacitance, fanout | Liberty limits (320 ps, 92.16 fF) | pass at every corner | r28 sign-off | met |
 | buffer at every port | a buffer or pad | 49 ports meet logic directly (`ahb_haddr` and others); the global route stage now buffers every port that meets logic (93 in r30, not yet signed off) | r28 sign-off; r30 | open |
 | static IR at the virus power | <= 2.4% per rail (3% at 1.25 times) | VDD 1.66%, VSS 1.11% at 102 mW (TT, virus window; 34.0 mW of it the stated SRAM power, an assumption); the project's IR report gives 1.55% and 1.04%, and 1.94% and 1.30% at 1.25 times (127.7 mW), worst at a clock buffer near the north-west corner (VDD) and a macro clock buffer in the south-east (VSS); scan shift 0.17% and 0.16%, BIST 0.69% and 0.83%; the virus at twice its power is refused | r28 sign-off and IR report | met |
-| routing, DRC, LVS | clean | r29: 21 router markers after the ECO stage's 30 route passes, all of them the routing stage's (16 against supply straps on M3 north of context bank 0); r28: 65 router markers after the ECO stage's route; DRC: 8 errors in 4 rules on 95 of 475 windows (M4 bend and spacing, V4 and V1 spacing, all but one in the spot above); LVS: 6 shorts on those markers (no device extraction in the kit); sign-off's routing check: no open net, 41 rule violations (37 at that spot) | r29 ECO stage; r28 sign-off | open |
+| routing, DRC, LVS | clean | r29: 21 router markers after the ECO stage's 30 route passes, all of them the routing stage's (16 against supply straps on M3 north of context bank 0); DRC 1 error (V1.S.2 at (147.63, 147.05) um) on the 95 windows read; LVS no short; r28: 65 router markers after the ECO stage's route; DRC: 8 errors in 4 rules on 95 of 475 windows (M4 bend and spacing, V4 and V1 spacing, all but one in the spot above); LVS: 6 shorts on those markers (no device extraction in the kit); sign-off's routing check: no open net, 41 rule violations (37 at that spot) | r29 ECO stage and sign-off run (DRC and LVS); r28 sign-off | open: DRC and routing markers |
 | latency, stream in to descriptor out | <= 11 cycles | 10 (also 10 with the revised front) | r28 sign-off (bench); r22 | met |
 | lost cycles beyond the throughput rule | 0 | 0 in every run that measures it | r28 sign-off (bench) | met |
 | bench on RTL and netlists | all pass | 15 of 15 on RTL, 22 of 22 on the netlists | r28 sign-off | met |
