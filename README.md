@@ -209,12 +209,10 @@ runs/signoff.csv is written by `signoff run --record` (through `make signoff
 SIGNOFF_ARGS=--record`) and holds the main figures of run r09, against which later runs are
 compared; r28 ran without it, and r29's sign-off refused it together with `--release`.
 
-`make ci` (`.ci/run`) took 54 minutes from a clean clone of 33289a8 on this machine's 15
-cores (05:01 to 05:55 UTC), beside other runs, most of it mutants, coverage, synthesis and
-placement; every step passed, the directed cases included. Later commits change the clock
-tree, global route, routing and ECO stages, the recipe of `make signoff` and the IR report, and
-the final checks' fault planting, none of which CI runs, add procedures to flow/common.tcl that
-the stages CI runs do not call, and change documents and run records.
+`make ci` (`.ci/run`, with an empty HOME) took 51 minutes from a clean clone of 11b53b0 on this
+machine's 15 cores (20:00 to 20:51 UTC), beside r29's sign-off run; every step passed, the
+directed cases, the early sign-off checks and the floorplan check included. The commits after it
+change only documents, run records and the pending list.
 
 `build/` is a work folder that nothing in the repository contains; on a development machine it
 may be a link to a cache folder.
