@@ -94,12 +94,27 @@ written::
             fail pending/*: nothing fails under the pending row l7p_slice:lvs:*: remove the row
     PASS  mutants      2 of 2 items passed, 1819 s
     PASS  grid         7 of 7 items passed, 1876 s
-    LATER
+    PASS  macros       15 of 15 items passed, 3022 s
+    PASS  crossings    8 of 8 items passed, 3023 s
+    PASS  rtl          7 of 7 items passed, 3532 s
+    PASS  power        4 of 4 items passed, 3542 s
+    PASS  parasitics   3 of 3 items passed, 3833 s
+    OPEN  electrical   18 of 19 items passed, 3833 s
+            fail port_buffers: 49 ports meet logic with no buffer or pad between: ahb_haddr[0], ahb_haddr[10], ahb_haddr[11], ahb_haddr[1], ahb_haddr[2] and 44 more [open: ...]
+    OPEN  slack        54 of 63 items passed, 3836 s
+            fail setup/func/SS: -10.723 ns (at least 0), u_parse.in_pass$_SDFFE_PP0P_/QN to u_parse.word[134]$_DFFE_PP_/D; 6213 of 31878 endpoints miss, by 2.337e+04 ns in all [open: ...]
+            fail output_setup/func/SS: -0.01263 ns (at least 0), u_passthrough.g_group[7].second_data[15]$_DFF_P_/QN to pt_out_data[239]; 2 of 1252 endpoints miss, by 0.02246 ns in all [open: ...]
+    PASS  corners      14 of 14 items passed, 3836 s
+    PASS  ir           2 of 2 items passed, 4776 s
 
 DRC on the 95 windows that sign-off reads fell from eight errors in four rules (r28) to one, a
 V1 corner spacing at (147.63, 147.05) um that has not yet been traced, and LVS finds no short,
-so its pending row is removed. The gate-level bench, equivalence, mutants, coverage and the grid
-pass as in r28.
+so its pending row is removed. Setup, the two pass-through outputs and the 49 bare ports stand
+as in r28, and the static drop at the virus power is r28's (sign-off's IR logs: 1.66% on VDD,
+1.11% on VSS). The gate-level bench, equivalence, the rtl check, mutants, coverage, the grid,
+power and the corners pass as in r28. The checks still running at 21:10, 1 h 24 min into the
+run, were exceptions, clocks, constrained, sdc, routing, goals and record, which took until
+7,008 s and 8,091 s in r28.
 
 The project's timing report on the views' SPEF gives r28's figures::
 
@@ -115,5 +130,5 @@ the clone on r29's views and netlist and passed, with r28's figures::
     PASS ir bist: 1.00   VDD      54.07     4.86    0.69     2.4  FILLER_669_3725 (203.3640, 182.7900)
     PASS ir bist: 1.00   VSS      54.07     5.79    0.83     2.4  u_data_fifo.g_macro\[1\].rf.macro (223.2040, 16.0800)
 
-Not run or not finished: the rest of sign-off and with it r29's verdict and runs/signoff.csv,
-and the IR report of the virus.
+Not run or not finished: the rest of sign-off (above) and with it r29's verdict and
+runs/signoff.csv, and the IR report of the virus, which reads sign-off's power report.

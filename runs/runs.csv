@@ -30,5 +30,5 @@ r27h_handoff_documents,2026-12-27,529cdd6 (RTL and bench) with the documents and
 r27f_front_area,2026-12-27,"27fd541 (specification); 909014a, 696533f and 342984d (model); dfc7717, d2538d7 and 9bb3b83 (tests)",synthesis of the front alone at each step; placement and timing repair of the loop harness,+36.6 ps loop harness at SS with 5% OCV (repair aimed 150 ps beyond the clock; +69.6 ps on 529cdd6),0,,,,16218 um2 front alone with scan flops (16890 on 529cdd6; budget 7417),"third and last attempt at front-area: a look-ahead region end takes a pass of its own so the first pass reads no restart outcome, every pass writes its pieces (row I10), the pass register keeps the chunk restarts and one message outcome; 11908 flops (12876); parser unit test, make unit and make bench-revised pass (lost_cycles 0, latency_cycles 10); directed cases for rows I6 to I12, which planted faults of rows I6 to I11 fail; the parts that do not depend on the table take 8208 um2, above the budget alone; still 2.19 times the budget"
 r27_route_r24_tree_r25_grid,2026-12-27,"0e6a509 and 4b97fad (global route repair, ECO stage in the routing session) with the stages of r24 and r25; synthesized netlist equal to r23's by its stamp","detailed route and the ECO stage's repair (its incremental route stopped; fill, GDS and sign-off not run; routing database lost)",-11131.6 ps on the routed wires (SS),-24398874 ps on the routed wires (func SS),"+19.4 ps SS, +1.0 ps TT, -14.5 ps FF before the ECO repair; +5.1 ps SS and FF after it",0 at 42.97% of tracks,25 markers after the routing stage,26573 um2 with macros after global routing,"routed clock insertion 319.9 to 391.5 ps, skew 71.5 ps, tree pin slew 157.7 ps SS (42 pins over 60 ps) and 156.2 ps TT (26); electrical repair on global routes to 0 there, 1,526 slew and 3 capacitance misses on routed wires (worst 456.8 ps), 425 and 3 after the ECO repair; every routed miss at 60% to 100% of the limit on global routes, so a 70% target was tried (1,591 cells) and taken into the stage; detailed route 1 h 46 min; flow drop estimate 2.02% and 1.41% at 177.6 mW"
 r28_full_run,2026-12-27,89eed8c (stages; final checks rerun with 640d09c) in r27's build folder up to global routing,"sign-off, views, final checks, timing and IR reports (not from a clean clone)",-10723.0 ps at sign-off (func and bist SS),-23374065 ps (func SS),"+20.6 ps SS, +9.1 ps TT, +5.0 ps FF (all modes pass)",0 at 42.97% of tracks,"21 markers after the routing stage, 65 after the ECO route; DRC 8 errors, LVS 6 shorts",26853 um2 with macros after the ECO stage (61%),"detailed route 1 h 53 min (47.8 GB peak); routed wires 2 slew and 0 capacitance misses (r27: 1,526 and 3); ECO repair 25 cells, hold -15.4 to +5.0 ps; ECO route of the 25 changed nets 46 min; slew, capacitance, hold, pulse width and static drop (VDD 1.66%, VSS 1.11% at 102 mW) pass at sign-off; clock skew 75.4 ps and insertion 394.9 ps (own check); two pass-through outputs over budget by 12.6 ps; 49 ports without a buffer"
-r29_clean_clone,2026-12-27,"55d9a03, clean clone with an empty build folder","ECO stage, fill, GDS and views; sign-off refused --record with --release, and the sign-off run started after it had not finished when recorded","-10723.3 ps on the routed wires (ECO stage, SS)","-24651221 ps (ECO stage, SS)","-15.4 ps routed before the ECO repair, +5.0 ps after it (SS and FF)",0 at 42.97% of tracks (7 extra iterations),"21 markers after the ECO route's 30 passes, the routing stage's 21 unchanged",26851 um2 with macros after global routing (61%),"clean clone to GDS 3 h 57 min, to views 4 h 08 min; detailed route 1 h 32 min (47.8 GB peak), ECO stage 1 h 00 min with 30 route passes (1,758 markers after the first, 65 after the tenth, 21 after the last); stages to the ECO repair give r28's figures; 16 of the 21 markers are signal wires against supply straps on M3 north of context bank 0"
+r29_clean_clone,2026-12-27,"55d9a03, clean clone with an empty build folder","ECO stage, fill, GDS, views, final checks and timing report; sign-off refused --record with --release, and a sign-off run with --record alone had judged all but exceptions, clocks, constrained, sdc, routing, goals and record when recorded","-10723.0 ps at sign-off (func and bist SS, as r28)","-23374058 ps (func SS, timing report)","+20.6 ps SS, +9.1 ps TT, +5.0 ps FF (timing report, as r28)",0 at 42.97% of tracks (7 extra iterations),"21 router markers after the ECO route's 30 passes (the routing stage's 21); sign-off DRC 1 error (V1.S.2), LVS no short",26851 um2 with macros after global routing (61%),"clean clone to GDS 3 h 57 min, to views 4 h 08 min; detailed route 1 h 32 min (47.8 GB peak), ECO stage 1 h 00 min with 30 route passes (1,758 markers after the first, 65 after the tenth, 21 after the last); stages to the ECO repair give r28's figures; 16 of the 21 markers are signal wires against supply straps on M3 north of context bank 0"
 r30_port_buffers_clock_balance,2026-12-27,cf2747d and eba16b8 (trials C and D) on r29's synthesized netlist,"global route (trials by hand or make at 4 or 8 threads beside r29, partly in swap)",-10426.2 ps on global routes (trial D; r29 -10446.3),-23637851 ps (trial D),+5.0 ps on global routes (trial D),"0 after 12 extra iterations (trial D), 14 (trial C); trials A and B stopped with overflow after 30 and 18",not routed,"27221 um2 with macros (trial D, 62%)","buffer_ports at placement (2,123 cells) left global routing in overflow (stopped); 83 (trial C) or 93 (trial D) bare-port buffers in the global route stage; the clock tree balanced before hold repair (trial D): on global routes 0 failing pt_in_data input paths against 475 in r29 (worst -257.4 ps), 3,561 hold cells against 4,355, 4,410 clock delay buffers against 1,581; not routed in detail"

@@ -33,6 +33,8 @@ because `--release` compares figures with runs/signoff.csv and so cannot run tog
 your own`). Release 1.0 therefore needs a `make signoff SIGNOFF_ARGS=--record` whose record is
 committed, and then a `signoff run --release` against it. A sign-off run with `--record` alone
 was started on r29's layout and had not finished when r29 was recorded, so r29 has no verdict.
+Of the checks it had judged, LVS finds no short (r28: six), DRC one error (r28: eight), and
+setup, the pass-through outputs, the 49 bare ports and the static drop stand as in r28.
 
 Since 55d9a03, main buffers every port that still meets logic in the global route stage
 (cf2747d) and balances the clock tree before hold repair (eba16b8), both judged at global route
