@@ -205,7 +205,8 @@ and of the macro beside it cut the core straps back. With the present netlist th
 analysis gave 2.27% and 2.26% at 168.8 mW on the tree database of run r23, and with the
 edge pairs and the half-pitch M5 above, 2.02% and 1.42% at 169.0 mW (run r25). The worst
 points now lie in the pass-through column and the north-west corner, where the mesh itself
-carries most of the drop. Sign-off's ir check has not yet run on this grid.
+carries most of the drop. On this grid sign-off's ir check gave 1.66% on VDD and 1.11% on
+VSS at the virus power of run r28's final layout, and the same on run r29's.
 
 Power virus
 -----------
