@@ -377,12 +377,15 @@ ir-report: ir-workloads
 # FINAL_CHECKS; the IR report of the virus reads sign-off's power and comes last
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 # --release compares with that record, so sign-off refuses the two in one run
+# the full run takes twelve jobs, because at eight (run r29) the load stayed near 5
+# while checks waited to start
 FINAL_CHECKS ?= final-checks timing-report ir-workloads
 SIGNOFF_OUT ?= build/signoff/l7p_slice
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS := 12
 signoff: gds
 	status=0; \
-	$(SIGNOFF) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(BUILD)/logs/signoff.log 2>&1 & run=$$!; \
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(BUILD)/logs/signoff.log 2>&1 & run=$$!; \
 	$(MAKE) views || status=1; \
 	for check in $(FINAL_CHECKS); do $(MAKE) $$check || status=1; done; \
 	wait $$run || status=1; \
