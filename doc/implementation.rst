@@ -206,7 +206,8 @@ analysis gave 2.27% and 2.26% at 168.8 mW on the tree database of run r23, and w
 edge pairs and the half-pitch M5 above, 2.02% and 1.42% at 169.0 mW (run r25). The worst
 points now lie in the pass-through column and the north-west corner, where the mesh itself
 carries most of the drop. On this grid sign-off's ir check gave 1.66% on VDD and 1.11% on
-VSS at the virus power of run r28's final layout, and the same on run r29's.
+VSS at the virus power of run r28's final layout, and 1.81% and 1.17% on run r31's, whose
+clock tree carries 4,410 delay buffers.
 
 Power virus
 -----------
@@ -329,15 +330,15 @@ west half of the tree arrives up to 48 ps later there than the placement estimat
 Balanced only on global routes, after the hold repair, the tree's mean arrival moved later,
 and the delay cells that the repair had placed on input paths against early leaves became
 surplus: in run r28 three on ``pt_in_data[155]`` gave 662 ps at SS and left 220 ps of spare
-hold at FF, and 552 input paths missed setup. With the first balance, the global routes of
-run r30 (trial D) showed no failing ``pt_in_data`` path where r29's showed 475, for 4,410
-delay buffers in all against 1,581. Each leaf driver (gate, ungated leaf or macro leaf) is judged by the mean arrival at its
+hold at FF, and 552 input paths missed setup. With the first balance, sign-off of run r31
+finds no failing ``pt_in_data`` path and 83 failing input paths in all, for 4,410 delay
+buffers in all against 1,581, and the ECO stage's hold repair needed 109 hold buffers. Each leaf driver (gate, ungated leaf or macro leaf) is judged by the mean arrival at its
 pins, and one that is early against the arrival that 99% of the pins reach gets ``BUFx4``
 delay cells in front of it, in three incrementally routed passes. After the first pass each
 pass takes its step from the delay that the previous pass's cells gave (23 to 27 ps, not the
 30 ps assumed before). The balance only adds delay, so it cannot lower insertion. A net
 that feeds a delay chain is not a trunk net, but the net from the last buffer of a chain to
-a leaf buffer still counts as one (137 trunk nets in trial D against 50).
+a leaf buffer still counts as one (137 trunk nets in run r31 against 50).
 
 On the placement of run r23 (the present netlist) the tree of run r17 and that of run r24 give
 these figures on a fresh global route of the routing stage's result, at SS without OCV,
@@ -476,8 +477,8 @@ mesh. Global routing stops the flow on any overflow. It takes a layer adjustment
 M2 to M7, below the placement estimate's 0.25, because at 0.25 the overflow along the west
 side of the context banks did not clear, with under half of all tracks in use (run r05).
 Before the first global route, every port that still meets a cell other than a buffer, an
-inverter or a delay cell gets a ``BUFx4`` beside its pin (93 ports in trial D of run r30,
-83 in trial C: AHB inputs and read data, scan ends, test and BIST controls, some stream keep
+inverter or a delay cell gets a ``BUFx4`` beside its pin (93 ports in run r31, which
+sign-off's port buffer check passes, and 83 in trial C of run r30: AHB inputs and read data, scan ends, test and BIST controls, some stream keep
 bits and the three reset-gated outputs). The clock tree stage's hold repair has by then put delay cells on most
 input pins, which count as buffers. Buffers at every port, inserted at placement with
 ``buffer_ports`` (2,123 cells), left global routing with overflow after 18 extra iterations
