@@ -139,44 +139,40 @@ and ``m_axis_desc_tvalid``, which pass one gate with ``core_rst_n`` so that no t
 completes once the core reset is asserted. That path has 212 ps between the reset's input
 budget and the output budget. At sign-off of run r09 the path to ``m_axis_data_tvalid`` missed
 by 458.6 ps at SS, because the reset pin was at the north centre. With the pin moved and each
-gate placed beside its output, the three paths meet their budgets at sign-off of run r28, at SS
+gate placed beside its output, the three paths meet their budgets at sign-off of run r31, at SS
 in func and bist, as the table shows.
 
-At the same sign-off every other output meets its budget except two pass-through outputs, and
+At the same sign-off every other output meets its budget except one pass-through output, and
 several inputs miss. The slack is the worst over the group, at SS in func (bist gives the
 same).
 
 ================================== ================= ==============================================
 Ports                              Slack (ps)        Worst path
 ================================== ================= ==============================================
-``s_axis_tready``                  +75.2             from ``core_rst_n`` through the reset gate
-``m_axis_data_tvalid``             +82.4             from ``core_rst_n`` through the reset gate
-``m_axis_desc_tvalid``             +110.5            from ``core_rst_n`` through the reset gate
-``pt_out_data``                    -12.6, -9.8       ``pt_out_data[239]`` and ``pt_out_data[161]``
-                                                     from the second stage, the other outputs met
-``pt_in_data``, ``pt_in_valid``    -316.4            439 data and 27 valid paths, worst
-                                                     ``pt_in_data[155]`` into the first stage
-``m_axis_desc_tready``             -194.0            33 paths, into the descriptor counters
-``s_axis_*`` inputs                -83.7             32 paths, into the parser's skid buffer
-``m_axis_data_tready``             -32.9             21 paths, into the payload FIFO's skid
+``s_axis_tready``                  +46.0             from ``core_rst_n`` through the reset gate
+``m_axis_data_tvalid``             +59.9             from ``core_rst_n`` through the reset gate
+``m_axis_desc_tvalid``             +79.3             from ``core_rst_n`` through the reset gate
+``pt_out_data``                    -2.1              ``pt_out_data[256]`` from the second stage,
+                                                     the other outputs met
+``pt_in_data``                     met               every path
+``pt_in_valid``                    -11.8             16 paths, into the pass-through's groups
+``m_axis_desc_tready``             -129.6            31 paths, into the descriptor counters and
+                                                     the descriptor FIFO's skid gates
+``s_axis_tvalid``, ``tkeep``       -73.2             12 paths, into the parser's skid buffer
+``m_axis_data_tready``             -39.0             24 paths, into the payload FIFO's skid
                                                      gates
 ================================== ================= ==============================================
 
-In r28's netlist 814 input pins drive a hold cell (``HB4xp67``) and nothing else, and each
-``pt_in_data`` bit passes two or three of them before its first register. The likely cause is the
-hold repair. The input budgets allow a minimum delay of 0 from the mean arrival, the registers
-behind them are clocked late against that mean, and the delay added for hold at FF costs more
-than the setup margin at SS. The pass-through column holds the latest leaves of the core clock
-(Clocks). This was read from the netlist and the slacks and not traced further. At TT only five
-``pt_in_data`` paths miss, and at FF every port path meets its budget. Sign-off counts these
-input paths under setup, within its 6,213 failing endpoints in func at SS, not among the ports.
-Until they are repaired, the pass-through and stream inputs need up to 316.4 ps more than their
-budgets at SS, and the chip should time them from the Liberty views. The flow now balances the
-clock tree before its hold repair, and on the global routes of run r30 no ``pt_in_data`` path
-misses (475 in run r29); the ready inputs still miss, since they reach clock-gate enables
-through logic. This comes with the next full run and is not in the views on hand.
+In run r28 the pass-through and stream data inputs missed too, by up to 316.4 ps
+(``pt_in_data[155]``), behind hold cells that the clock tree stage's hold repair put on 814 input
+pins, because the registers behind them are clocked late against the mean arrival from which the
+input budgets allow a minimum delay of 0. The flow now balances the clock tree before that hold
+repair, and in r31 no ``pt_in_data`` or ``s_axis_tdata`` path misses. The ready inputs still miss, since they reach
+clock-gate enables and counter loads through logic, and the valid inputs' paths have not been
+examined. Until they are repaired, those inputs need up to 129.6 ps more than their budgets at
+SS, and the chip should time them from the Liberty views.
 
-Registers on port paths are clocked within 47.2 ps of the mean arrival at every corner (run r28,
+Registers on port paths are clocked within 47.2 ps of the mean arrival at every corner (run r31,
 sign-off); on r09's final layout they were up to 154.6 ps away at SS. The Liberty views carry each port's own timing, so the chip times the ports from
 them rather than from the budgets alone.
 
@@ -315,26 +311,29 @@ estimates.
 ========= ================================== ========== ============ ============ =========
 Workload  Source of the activity             Power (mW) VDD drop     VSS drop     Run
 ========= ================================== ========== ============ ============ =========
+virus     sign-off's power run on the final  110        1.81% (12.7  1.17% (8.2   r31,
+          netlist, sign-off's own ir check              mV)          mV)          sign-off
+virus     sign-off's power run on the final  110.06     1.68% (11.8  1.08% (7.6   r31, own
+          netlist over the virus window                 mV)          mV)          report
+virus,    the same, scaled                   137.57     2.10% (14.7  1.36% (9.5   r31, own
+1.25                                                    mV)          mV)          report
+shift     the scan shift run on the final     13.76     0.17%        0.16%        r31, own
+          netlist at 100 MHz                                                      report
+bist      the BIST run on the final netlist   61.69     0.81%        0.87%        r31, own
+                                                                                  report
 virus     sign-off's power run on the final  102        1.66% (11.6  1.11% (7.8   r28,
           netlist, sign-off's own ir check              mV)          mV)          sign-off
-virus     sign-off's power run on the final  102.16     1.55% (10.9  1.04% (7.3   r28, own
-          netlist over the virus window                 mV)          mV)          report
-virus,    the same, scaled                   127.70     1.94% (13.6  1.30% (9.1   r28, own
-1.25                                                    mV)          mV)          report
-shift     the scan shift run on the final     12.97     0.17%        0.16%        r28, own
-          netlist at 100 MHz                                                      report
-bist      the BIST run on the final netlist   54.07     0.69%        0.83%        r28, own
-                                                                                  report
 virus     sign-off's own ir check            101.5      2.66% (18.6  2.50% (17.5  r09,
                                                         mV)          mV)          sign-off
 ========= ================================== ========== ============ ============ =========
 
-At the virus power the drop of r28 passes with room on both rails, against 2.66% and 2.50% on r09's
-layout and grid. The worst VDD point of r28 is a core clock buffer at (21.7, 175.2) um in the
+At the virus power the drop of r31 passes with room on both rails, against 1.66% and 1.11% on
+r28's layout and 2.66% and 2.50% on r09's layout and grid. The worst VDD point of r31, as of r28, is a core clock buffer at (21.7, 175.2) um in the
 north-west corner, at the north end of the pass-through column, and the worst VSS point a macro
 clock buffer at (216.3, 28.1) um in the south-east, beside the payload FIFO. The project's own IR
-report on r28 gives 1.55% and 1.04% at the virus power and 1.94% and 1.30% at 1.25 times, within
-2.4% and 3%, and 0.17% and 0.16% in scan shift. BIST gives 0.69% and 0.83%. Of r09's virus power, 34.0 mW is the assumed SRAM
+report on r31 gives 1.68% and 1.08% at the virus power and 2.10% and 1.36% at 1.25 times, within
+2.4% and 3%, and 0.17% and 0.16% in scan shift. BIST gives 0.81% and 0.87%, with its worst VDD
+point at a clock delay buffer in the north-west. Of r09's virus power, 34.0 mW is the assumed SRAM
 power, 17.1 mW the clock network, 14.2 mW the registers and 34.2 mW other logic. On r09 the
 project's report and sign-off's check used the same per-instance power and the same bump feeds and
 differed by 0.06 to 0.10 points, which was not examined. BIST drops nearly as much as the virus on
@@ -416,52 +415,49 @@ Known limitations and open items
 The open items of sign-off stand in signoff/pending with their figures and causes. For the chip
 they mean the following.
 
-- Setup misses by 10,723 ps at SS in func and bist, and by 1,666 ps in shift (run r28), in the
+- Setup misses by 10,884 ps at SS in func and bist, and by 1,827 ps in shift (run r31), in the
   serial parser front of stage 5. The revised front passes the testbench but does not fit the
   fixed outline. Integrated, it filled 84.2% of the core against the cap of 60% (run r22), and
   after three attempts it still takes 2.19 times its area budget (runs r26 and r27f), so the
   block keeps the serial front until the plan's front is revised again. The extractor's ranking
   and assembly and the event counters also miss, by up to 1,269.5 ps placed (run r21), in the
   whole design only.
-- The pass-through and stream inputs miss their input budgets at SS by up to 316.4 ps, and two
-  pass-through outputs (``pt_out_data[239]`` and ``pt_out_data[161]``) miss theirs by up to
-  12.6 ps (run r28, Port budgets). The input misses are counted with setup by sign-off and are
-  not in signoff/pending as port items.
-- The ECO stage's route of r28 ended after ten passes with 65 markers, 39 of them in one spot of
-  about 4 by 4 um at (22 to 26, 166 to 170) um among the descriptor FIFO's side-array read
-  multiplexers, where six of its hold cells went, and the other 26 north of context bank 0.
-  Sign-off reads them as eight DRC errors in four rules on the 95 of 475 windows that it ran and
-  six LVS shorts, one of them from VDD to a gated clock of the descriptor FIFO's side array. The
-  GDS of r28 is therefore not clean. With up to thirty passes, the ECO stage's route of run r29
-  cleared every marker of its own and left the routing stage's 21, 16 of them signal wires
-  against supply straps on M3 north of context bank 0. On r29's layout sign-off's LVS finds no
-  short and its DRC one error (a V1 corner spacing at (147.63, 147.05) um). DRC and LVS
-  took the macros as their LEF abstracts, and the kit has no LVS deck, so sign-off traces the metal
-  to the cells' pins and extracts no device.
-- The core clock misses its skew and insertion targets, 75.4 ps and 319.5 to 394.9 ps at SS
-  against 30 ps and 300 ps (run r28, Clocks). The tree has seven LVT cells from the pin to a
-  flop and reaches 99% of the flops only by 313.5 ps (run r24), and its balance aims every leaf
-  at the latest one, so the insertion cannot come under 300 ps with this tree. Three clock pins
-  exceed the 60 ps slew limit at TT in every mode, worst 74.9 ps at ``u_extract.beat[1]`` (run
-  r28, sign-off). No mode's constraints limit clock-path slew, so the project's clock slew check
+- 83 input paths miss their budgets at SS, from the ready inputs, ``pt_in_valid`` and
+  ``s_axis_tvalid`` and ``s_axis_tkeep``, by up to 129.6 ps, and one pass-through output
+  (``pt_out_data[256]``) misses its budget by 2.1 ps (run r31, Port budgets). The input misses
+  are counted with setup by sign-off and are not in signoff/pending as port items.
+- The routing stage of r31 left 38 router markers, 37 of them at the north-west corner of context
+  bank 0 (x 64 to 104 um, y 84 to 126 um), most of them signal wires against the M3 pads of the
+  grid's via stacks, and the ECO stage's thirty route passes left exactly those. On r31's layout
+  sign-off's DRC finds no error on the 95 of 475 windows that it reads, and its LVS passes,
+  although the router reports these markers; how the two relate was not traced, so the GDS is
+  not known to be clean. On r29's layout the one DRC error was a router via on the M1 of an
+  ``ICGx8DC`` clock pin 18 nm corner to corner from the cell's own V1, a rule that the kit's
+  technology LEF does not give the router. DRC and LVS took the macros as their LEF abstracts,
+  and the kit has no LVS deck, so sign-off traces the metal to the cells' pins and extracts no
+  device.
+- The core clock misses its skew and insertion targets, 70.2 ps and up to 439.8 ps at SS against
+  30 ps and 300 ps (run r31, Clocks). The tree has seven LVT cells from the pin to a flop and
+  reaches 99% of the flops only by 313.5 ps (run r24), and its balance aims every leaf at the
+  latest one with 4,410 delay buffers, so the insertion cannot come under 300 ps with this tree.
+  Three clock pins exceed the 60 ps slew limit at TT in every mode, worst 64.3 ps at
+  ``u_extract.beat[1]`` (run r31, sign-off; r28: 74.9 ps). No mode's constraints limit clock-path slew, so the project's clock slew check
   measures nothing, and sign-off's clocks check holds that limit.
-- 49 ports meet logic with no buffer between (``ahb_haddr`` and others, run r28). The global
-  route stage now buffers every such port (93 in run r30), which changes the hand-off netlist
-  and LEF at those pins in the next full run; it has not been routed or signed off.
-- Slew, capacitance and fanout pass at every corner, hold passes in every mode at every corner,
-  the clock pulse width passes, and the reset-gated valid outputs meet their budgets (run r28,
-  sign-off). The static drop at the virus power is 1.66% on VDD and 1.11% on VSS by sign-off
-  (run r28), against 2.4%, and 1.94% and 1.30% at 1.25 times the virus power by the project's
-  own IR report, against 3% (Power).
-- The scan shift, four-state reset and BIST simulations passed on r28's hand-off netlist, and
+- Four pins exceed the kit's 320 ps slew limit at SS (worst 336.9 ps at ``_211640_/B1``), three
+  at TT and two at FF, in every mode, on long nets driven by ``BUFx16f`` repeaters that the ECO
+  stage's repair did not split (run r31, sign-off). Capacitance and fanout pass at every corner,
+  and every port has a buffer (93 added by the global route stage).
+- Hold passes in every mode at every corner, the clock pulse width passes, and the reset-gated
+  valid outputs meet their budgets (run r31, sign-off). The static drop at the virus power is
+  1.81% on VDD and 1.17% on VSS by sign-off (run r31), against 2.4%, and 2.10% and 1.36% at 1.25 times the virus power (137.6 mW) by the
+  project's own IR report, against 3% (Power).
+- The scan shift, four-state reset and BIST simulations passed on r31's hand-off netlist, and
   sign-off's gate-level bench (22 of 22) and equivalence to the synthesized netlist (6 of 6)
-  passed on it. Sign-off's check of the final netlist against the RTL passes, but 15,900 of its
-  47,000 compare points rest on 20,000 random cycles, the descriptor FIFO macros' address inputs
-  first, so it is not a full proof. The equivalence and RTL checks compare only with
-  ``scan_en`` and ``test_mode`` at 0.
-- r28's stages up to global routing were built in the build folder of run r27, not from a clean
-  clone, and no release has been made from it. Run r29 rebuilt the same stages from a clean clone
-  to the views, with the same figures up to the ECO stage, but has no sign-off verdict.
+  passed on it. Sign-off's check of the final netlist against the RTL passes, but 15,903 of its
+  46,988 compare points rest on 20,000 random cycles, so it is not a full proof. The equivalence
+  and RTL checks compare only with ``scan_en`` and ``test_mode`` at 0.
+- r31 was built from a clean clone with an empty build folder and signed off with ``--record``;
+  no release has been made from it yet.
 - Every figure that involves the SRAM macros rests on the kit's typical-only Liberty and the
   stated SRAM power, and is an estimate.
 - A ``bist_start`` held high through the end of a core reset starts a BIST run, and
