@@ -159,9 +159,11 @@ in r28)::
     PASS ir virus: 1.00   VSS     110.06     7.59    1.08     2.4  macro_clock_buffer_7 (216.2700, 28.0800)
     PASS ir virus: 1.25   VDD     137.57    14.73    2.10     3.0  clkbuf_4_5_0_core_clk (21.7080, 175.2300)
     PASS ir virus: 1.25   VSS     137.57     9.49    1.36     3.0  macro_clock_buffer_7 (216.2700, 28.0800)
+    PASS ir-report: the virus at twice its power refused
 
-The run of the virus at twice its power, which the IR report must refuse, had not ended when
-this record was written.
+The doubled virus reads 3.37% on VDD at 186.11 mW and so is refused, as it must be. ``make
+signoff`` ended with exit status 2, from the sign-off verdict and the final checks' clock tree
+check, both above.
 
 The extra 8 mW against r28 includes the clock delay buffers, whose own share was not measured.
 

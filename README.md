@@ -85,7 +85,7 @@ present RTL), runs r22, r26 and r27f (the revised front) and run r07 (the outlin
 | clock slew, every corner | 60 ps | 64.3 ps at TT at `u_extract.beat[1]`, 3 of 14,591 clock pins over, in every mode (r28: 74.9 ps; r09: 492.6 ps and 259 pins) | r31 sign-off | open |
 | slew, capacitance, fanout | Liberty limits (320 ps, 92.16 fF) | 4 pins over the slew limit at SS, 3 at TT and 2 at FF in every mode (worst `_211640_/B1` at 336.9 ps), behind `BUFx16f` wire repeaters; capacitance and fanout pass | r31 sign-off | open |
 | buffer at every port | a buffer or pad | passes (93 port buffers; 49 bare ports in r28) | r31 sign-off | met |
-| static IR at the virus power | <= 2.4% per rail (3% at 1.25 times) | VDD 1.81%, VSS 1.17% (sign-off, TT, virus window; the stated SRAM power is an assumption); the project's IR report gives 1.68% and 1.08% at 110.1 mW, and 2.10% and 1.36% at 1.25 times (137.6 mW), worst at a clock buffer near the north-west corner (VDD) and a macro clock buffer in the south-east (VSS); scan shift 0.17% and 0.16%, BIST 0.81% and 0.87% | r31 sign-off and IR report | met |
+| static IR at the virus power | <= 2.4% per rail (3% at 1.25 times) | VDD 1.81%, VSS 1.17% (sign-off, TT, virus window; the stated SRAM power is an assumption); the project's IR report gives 1.68% and 1.08% at 110.1 mW, and 2.10% and 1.36% at 1.25 times (137.6 mW), worst at a clock buffer near the north-west corner (VDD) and a macro clock buffer in the south-east (VSS); the virus at twice its power is refused; scan shift 0.17% and 0.16%, BIST 0.81% and 0.87% | r31 sign-off and IR report | met |
 | routing, DRC, LVS | clean | 38 router markers after the ECO stage's 30 route passes, all of them the routing stage's (37 at the north-west corner of context bank 0); DRC no error on the 95 windows read (r28: 8, r29: 1); LVS passes (no device extraction in the kit); sign-off's routing check: no open net, no short, no rule violation | r31 ECO stage and sign-off | met at sign-off; router markers open |
 | latency, stream in to descriptor out | <= 11 cycles | 10 (also 10 with the revised front) | r31 sign-off (bench); r22 | met |
 | lost cycles beyond the throughput rule | 0 | 0 in every run that measures it | r31 sign-off (bench) | met |
