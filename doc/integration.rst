@@ -463,5 +463,5 @@ they mean the following.
 - A ``bist_start`` held high through the end of a core reset starts a BIST run, and
   ``bist_start`` is not synchronized inside the block (Memory BIST). *l7p_slice interface*,
   section Limitations, lists the other behaviours at the ports that a user may not expect.
-- A response to a HEAD request is framed by its own headers, since the block cannot see the
-  request (*l7p_slice specification*, Limitations).
+- A response to a HEAD request, or a 2xx response to a CONNECT request, cannot be recognised
+  from its own flow, so it is framed by its headers (*l7p_slice specification*, Limitations).

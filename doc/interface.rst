@@ -9,8 +9,8 @@ on ``fabric_clk``, and every register that the parser uses lives in the core dom
 handshake. This document specifies what is seen at the ports and registers.
 
 In the port tables, the reset column gives the value of an output while the reset of its domain
-acts. An output marked "not reset" keeps its value through a reset and is unknown after power-up
-until it is first loaded.
+acts. An output marked "not reset" has no reset value. It is unknown after power-up until it is
+first loaded, and during a reset it behaves as its section describes.
 
 Clocks and resets
 -----------------
@@ -73,7 +73,7 @@ A to R-1.
 A core reset alone does the following:
 
 * ``s_axis_tready``, ``m_axis_data_tvalid`` and ``m_axis_desc_tvalid`` are low from the moment
-  ``core_rst_n`` falls. The first word can be accepted at edge R+3.
+  ``core_rst_n`` falls. The first word can be accepted at edge R+3 (R+1 in test mode).
 * Every word and descriptor inside the slice is discarded, including a beat that was on offer
   at an output and not yet taken. Every flow returns to its idle state.
 * CTRL returns to its reset value and every counter to 0.
@@ -214,7 +214,8 @@ STALLS      1 if ``s_axis_tvalid`` is high and ``s_axis_tready`` is low, whateve
 =========== ======================================================================================
 
 An event at edge e enters its counter at edge e+2, or at edge e+1 for STALLS, because the event
-inputs are registered before the adders. Software sees this only through the rules below.
+inputs are registered before the adders. Events at edges up to R+1 of a core reset are not
+counted. Software sees this only through the rules below.
 
 A read returns a snapshot that the core takes at one ``core_clk`` edge during the access. It
 counts every event at an edge before the address phase, and no event at an edge after the access
@@ -258,8 +259,8 @@ access is in flight                          acknowledge returns, else OKAY. Eit
 Fabric reset while a CTRL write or clear is  ERROR if the AHB slave sees the reset before the
 in flight                                    acknowledge returns, else OKAY. After an ERROR the
                                              write or clear may or may not have acted, except
-                                             that an access whose request had not left the
-                                             fabric domain by edge A+2 is never acted on.
+                                             that an access whose address phase is at edge A+1
+                                             or later is never acted on.
 Core and fabric reset together               Each acts as it does alone, whatever their order.
                                              An access ends with ERROR while either reset
                                              applies to it under the rules of AHB-Lite port,
@@ -387,7 +388,8 @@ m_axis_data_tready  in                    the receiver takes the beat
 
 Every accepted word leaves once, in input order, including words with no valid lane. The payload
 FIFO holds 64 words. A beat on offer holds its value until it is taken, unless a core reset
-withdraws it.
+withdraws it. The data outputs (``tdata``, ``tkeep``, ``tlast``, ``tuser``) may load once more at
+edge A of a core reset and then hold until the next beat.
 
 Descriptor output
 -----------------
@@ -411,7 +413,8 @@ The descriptor format, the order of descriptors and the rules for splitting them
 in *l7p_slice specification*, section Descriptors. The descriptor FIFO holds 128 beats. A word
 entering an idle pipeline has its first descriptor valid after at most 11 edges of
 ``core_clk`` (section Throughput and latency). A beat on offer holds its value until it is
-taken, unless a core reset withdraws it.
+taken, unless a core reset withdraws it. The data outputs (``tdata``, ``tkeep``, ``tlast``,
+``tuser``) may load once more at edge A of a core reset and then hold until the next beat.
 
 Limitations
 -----------

@@ -232,15 +232,16 @@ XOR, over the bytes lower-cased (A to Z to a to z). Check values: ``host`` 0x8C9
 ``content-length`` 0xF668, ``transfer-encoding`` 0xBA47, ``get`` 0x18AB.
 
 A descriptor is emitted at a byte of the word (or, for a connection end, after the word's last
-byte). Descriptors leave in the order of the bytes at which they are emitted, connection end
-last, in beats of up to DESC_SLOTS filled from slot 0 up. A beat holds descriptors of one word
-only. A word with R counted regions ending in it takes at most R + 1 beats, plus one when it emits
-more than DESC_SLOTS descriptors. Where the beats split is otherwise free, so a checker compares
-the sequence of descriptors of each flow. ``m_axis_desc_tkeep`` has eight ones for each valid slot, from slot
-0 up. ``m_axis_desc_tuser`` is the word's flow ID. ``m_axis_desc_tlast`` is set on a beat that
-holds a descriptor with MSG_END, ERR or CONN_END, that is, a beat in which at least one message of
-the flow ends or stops being parsed. Descriptors after such a descriptor in the same beat belong to
-the flow's next message. A word that emits no descriptor produces no beat.
+byte). Descriptors leave in the order of the bytes at which they are emitted, connection end last,
+in beats of up to DESC_SLOTS filled from slot 0 up. A beat holds descriptors of one word only.
+Beats leave in the order in which their words were accepted. A word with R counted regions ending
+in it takes at most R + 1 beats, plus one when it emits more than DESC_SLOTS descriptors. Where the
+beats split is otherwise free, so a checker compares the sequence of descriptors of each flow.
+``m_axis_desc_tkeep`` has eight ones for each valid slot, from slot 0 up. ``m_axis_desc_tuser`` is
+the word's flow ID. ``m_axis_desc_tlast`` is set on a beat that holds a descriptor with MSG_END,
+ERR or CONN_END, that is, a beat in which at least one message of the flow ends or stops being
+parsed. Descriptors after such a descriptor in the same beat belong to the flow's next message. A
+word that emits no descriptor produces no beat.
 
 Fields in one word
 ~~~~~~~~~~~~~~~~~~
@@ -811,8 +812,8 @@ Limitations
   unchanged. It misses the core clock by about 11 ns (runs r05 to r09). The parser front above
   replaces it, and three earlier parallel forms, which kept per-lane results or a 392-value
   control condition in stage 5, are recorded in run r06.
-- A response to a HEAD request has no body but cannot be recognised from its own flow, so it is
-  framed by its headers.
+- A response to a HEAD request, or a 2xx response to a CONNECT request, cannot be recognised from
+  its own flow, so it is framed by its headers.
 - Any Transfer-Encoding header makes the body chunked, whatever the codings it lists.
 - Content-Length values of more than ten digits and chunk sizes of more than eight digits are
   errors, leading zeros included.
