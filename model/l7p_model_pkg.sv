@@ -118,6 +118,7 @@ package l7p_model_pkg;
 
     expected_t emitted[$];
     int region_ends;
+    int chunk_ends;
     int lane;
 
     function new();
@@ -411,6 +412,7 @@ package l7p_model_pkg;
           count--;
           if (count == 0) begin
             region_ends++;
+            chunk_ends++;
             state = CDATA_CR;
           end
         end
@@ -456,6 +458,7 @@ package l7p_model_pkg;
     // results of the last word
     expected_t emitted[$];
     int region_ends;
+    int chunk_ends;
 
     function new();
       foreach (flows[i]) flows[i] = new();
@@ -469,6 +472,7 @@ package l7p_model_pkg;
       l7p_flow_parser parser = flows[flow];
       parser.emitted.delete();
       parser.region_ends = 0;
+      parser.chunk_ends = 0;
       for (int i = 0; i < lanes; i++) begin
         parser.lane = i;
         parser.parse(data[8*i +: 8]);
@@ -477,10 +481,20 @@ package l7p_model_pkg;
       if (last) parser.connection_end();
       emitted = parser.emitted;
       region_ends = parser.region_ends;
+      chunk_ends = parser.chunk_ends;
     endfunction
 
-    // cycles that the throughput rule allows for a word, less a flow switch
-    function int allowed_cycles(int slots);
+    // cycles that the requirements' throughput rule allows for a word, less a flow switch: one
+    // for the end of a chunk's data and one for a word that closes more than four fields (a
+    // field closes in the word that emits its descriptor)
+    function int allowed_cycles();
+      return chunk_ends + (emitted.size() > 4 ? 1 : 0);
+    endfunction
+
+    // cycles that the design's own events take for a word, less a flow switch: one for the end
+    // of each counted region (a chunk's data or a Content-Length body) and one for a word that
+    // emits more than the descriptor output's slots
+    function int design_cycles(int slots);
       return region_ends + (emitted.size() > slots ? 1 : 0);
     endfunction
   endclass

@@ -573,6 +573,26 @@
     measure_end();
   endtask
 
+  // Responses of 43 bytes back to back on one flow, each with a five-byte Content-Length body,
+  // cut into 32-byte words from lane 0. No word ends a chunk's data, switches flow or closes
+  // more than four fields, so the requirements' throughput rule allows no lost cycle: one word
+  // per cycle. Each word but a few ends a body.
+  task automatic body_stream();
+    int flow = new_flow();
+    string text = repeat_text("HTTP/1.1 200 OK\r\nContent-Length: 5\r\n\r\nhello", 600);
+    int cycles;
+    wait_drained();
+    measure_begin();
+    send_text(flow, text, 1);
+    wait_drained();
+    measure_end();
+    cycles = int'(stretch_last_cycle - stretch_first_cycle) + 1;
+    $display("body stream: %0d words in %0d cycles, %0.3f words per cycle", stretch_words, cycles,
+             real'(stretch_words) / real'(cycles));
+    $display("FIGURE stream_words %0d", stretch_words);
+    $display("FIGURE stream_cycles %0d", cycles);
+  endtask
+
   task automatic test_directed();
     measure_begin();
     body_end_lanes(1);
@@ -598,6 +618,7 @@
     measure_end();
     short_body_word();
     long_single_body();
+    body_stream();
   endtask
 
   // Bodies past 2^20 bytes, built word by word because a string of that size is too slow to

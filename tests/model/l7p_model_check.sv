@@ -190,7 +190,8 @@ module l7p_model_check;
           64'h5_2_0000_00042_00001,
           64'h1_4_0000_00000_00000};
       lanes = '{0, 4, 8, 12, 16, 20, 24, 29, 30, 31};
-      good = model.emitted.size() == 10 && model.region_ends == 1 && model.allowed_cycles(5) == 2;
+      good = model.emitted.size() == 10 && model.region_ends == 1 && model.chunk_ends == 0 &&
+             model.allowed_cycles() == 1 && model.design_cycles(5) == 2;
       for (int i = 0; good && i < 10; i++)
         good = model.emitted[i].value == expected[i] && model.emitted[i].lane == lanes[i];
       checks++;
