@@ -267,11 +267,14 @@ only the requirements and the specification. Nothing was simulated in that revie
        per Content-Length body end, so keep-alive responses with short bodies run at about 0.61
        words per cycle.
      - serious
-     - Narrowed by the revised parser front (F9): a body whose value is word data and which ends
-       in its word is chained in stages 3 and 4, and a body that ends in a later word ends in
-       that word's first pass through the look-ahead. A body whose value is in the counter and
-       which opens and ends within one word still costs a cycle. Listed as open.
-     - open (signoff/pending, row body-end-cycles)
+     - Not fixed in the RTL, which keeps the serial front: it spends a cycle at every body end
+       in a word, 0.584 words per cycle on 600 back-to-back responses with five-byte bodies
+       (run r32). The revised parser front narrows it (F9): a body whose value is word data and
+       which ends in its word is chained in stages 3 and 4, and a body that ends in a later word
+       ends in that word's first pass through the look-ahead; a body whose value is in the
+       counter and which opens and ends within one word still costs a cycle. ``lost_cycles``
+       counts only the requirements' events; ``design_lost_cycles`` adds the body ends.
+     - open (signoff/pending, goal ``bench_max_lost_cycles``: 706 in ``test=directed``, run r32)
    * - P6
      - The ten-descriptor example has one region end and needs three beats, above the stated
        bound of two.
@@ -282,9 +285,9 @@ only the requirements and the specification. Nothing was simulated in that revie
      - A word whose first descriptor is a line carried in from the previous word emits six
        descriptors but closes four fields.
      - minor
-     - A field is counted in the word that emits its descriptor; the measured rule uses
-       DESC_SLOTS, which is stricter than four.
-     - ``lost_cycles`` in every run that prints it
+     - A field is counted in the word that emits its descriptor. ``lost_cycles`` grants a cycle
+       for more than four; ``design_lost_cycles`` grants one only for more than DESC_SLOTS.
+     - ``lost_cycles`` and ``design_lost_cycles`` in every run that prints them
    * - P8
      - A chunk ending at byte 0 of an idle word gives a latency of 10, not the planned 9.
      - minor
@@ -308,9 +311,10 @@ only the requirements and the specification. Nothing was simulated in that revie
    * - P12
      - Same-bank credits of cache hits hide unrelated lost cycles in one clamped sum.
      - minor
-     - None; runs with no events (``test=virus``) bound the measure. Listed as a weakness of the
-       figure.
-     - ``test=virus``
+     - None; the single-flow stretches of ``test=directed`` (the short-body words, the long body
+       and the body stream) and the virus run, which has no stall, bound the measure. Listed as a weakness of the figure: the random and switch runs read 0
+       whatever their body ends cost.
+     - ``test=directed``, ``test=virus``
    * - P13
      - The ten-digit rule made leading zeros an error while the limitations named only values.
      - minor
@@ -430,9 +434,9 @@ review.
      - A body whose value is word data and which ends in its word is chained in stages 3 and 4 (at
        most two deep). A body whose value is in the counter and which opens and ends in one word
        still costs a pass (P5, open).
-     - ``test=directed`` (that word 24 times in two forms); the throughput rule still grants a
-       cycle per body end, so the bench cannot hold a front to this fix; the remaining case stays
-       in signoff/pending
+     - ``test=directed`` (that word 24 times in two forms); ``lost_cycles`` grants no cycle for a
+       body end, so a front that spends one there fails the goal on it, as the serial front does
+       (P5, open)
    * - F10
      - A word with ``tlast`` ends in START or in a start line's LINE_CR. Stage 6 could not tell
        REQUEST from STATUS, or a start line from a header line, for the connection-end error.

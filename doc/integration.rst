@@ -422,6 +422,15 @@ they mean the following.
   block keeps the serial front until the plan's front is revised again. The extractor's ranking
   and assembly and the event counters also miss, by up to 1,269.5 ps placed (run r21), in the
   whole design only.
+- Throughput misses the requirements' rule. The slice spends a cycle at the end of every
+  Content-Length body inside a word, which the rule does not allow (it allows one for a chunk
+  boundary, a same-bank flow switch and a word that closes more than four fields). On 600
+  back-to-back responses of 43 bytes with five-byte bodies it takes 1,383 cycles for 807 words,
+  0.584 words per cycle (run r32, bench). Four slices at one word per cycle carry 4 x 32 bytes x
+  1.06 GHz, 1,085 Gb/s; at 807 words in 1,383 cycles they carry about 633 Gb/s, below an 800 Gb/s
+  ingress. Traffic whose words end fewer bodies loses less: each body end costs one cycle of the
+  slice that parses its flow. The bench gives no figure for mixed traffic (*l7p_slice
+  specification*, Throughput and latency).
 - 83 input paths miss their budgets at SS, from the ready inputs, ``pt_in_valid`` and
   ``s_axis_tvalid`` and ``s_axis_tkeep``, by up to 129.6 ps, and one pass-through output
   (``pt_out_data[256]``) misses its budget by 2.1 ps (run r31, Port budgets). The input misses

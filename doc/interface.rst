@@ -363,8 +363,9 @@ A word is accepted at a rising edge of ``core_clk`` where ``s_axis_tvalid`` and
 
 * while CTRL.ENABLE is 0 or ``bist_mode`` is 1
 * from the moment ``core_rst_n`` falls to edge R+2 of the datapath reset
-* while the input buffer of stage 0 is full, because the pipeline holds for an event of the
-  throughput rule or for a nearly full descriptor FIFO
+* while the input buffer of stage 0 is full, because the pipeline holds for an event that costs
+  a cycle (*l7p_slice specification*, Throughput and latency) or for a nearly full descriptor
+  FIFO
 * while the payload FIFO has fewer than six free entries for the words already in flight
 
 Apart from the reset gate, ``s_axis_tready`` is a register and follows each condition one edge

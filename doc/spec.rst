@@ -291,23 +291,31 @@ too.
 Throughput and latency
 ----------------------
 
-With ``m_axis_data_tready`` and ``m_axis_desc_tready`` high, the slice accepts one word per cycle,
-less one cycle for each of these events:
+The requirements set the target: with ``m_axis_data_tready`` and ``m_axis_desc_tready`` high, the
+slice accepts one word per cycle, less one cycle for each of these events:
 
-- a counted region (a Content-Length body or one chunk's data) whose last byte is in the word;
+- a chunk boundary, which is the end of a chunk's data in the word;
 - a same-bank flow switch, which is an accepted word whose flow ID differs from the previous
   accepted word's and has the same bit 0;
-- a word that emits more than DESC_SLOTS descriptors.
+- a word that closes more than four fields; a field is counted in the word that emits its
+  descriptor.
 
-The requirements count a word that closes more than four fields; a field is counted in the word
-that emits its descriptor. With DESC_SLOTS of 5 the rule above is the stricter one, and it is the
-one measured. The requirements name chunk boundaries; the end of a Content-Length body is counted
-with them because both are ends of a counted region (see *l7p_slice design review*, row P5).
+The design misses this target. It also spends a cycle when a Content-Length body ends inside a
+word, as it does at the end of a chunk's data, since both end a counted region (*l7p_slice
+design review*, row P5). On 600 back-to-back responses of 43 bytes with five-byte bodies, cut into
+32-byte words, it takes 1,383 cycles for 807 words, 0.584 words per cycle, where the target is
+one (run r32). Its own events are therefore the end of every counted region, a same-bank flow
+switch and a word that emits more than DESC_SLOTS descriptors.
 
-The testbench counts these events itself from the stream it sends and prints
-``FIGURE lost_cycles N``, where N is the number of cycles, in runs whose output ready signals
-stay high, in which ``s_axis_tvalid`` was high and ``s_axis_tready`` low after the first accepted
-word, less the number of these events (N is at least 0). The limit is 0.
+The testbench counts both sets of events itself from the stream it sends. In runs whose output
+ready signals stay high it counts the cycles in which ``s_axis_tvalid`` was high and
+``s_axis_tready`` low after the first accepted word of a measured stretch, less the number of
+events in the stretch (at least 0 per stretch), and sums the stretches. It prints ``FIGURE
+lost_cycles N`` for the requirements' events, whose limit is 0, and ``FIGURE design_lost_cycles
+N`` for the design's own events, which fails the run when above 0. In run r32 ``lost_cycles`` is
+706 in ``test=directed``, 576 of them on the stream above, and ``design_lost_cycles`` is 0 in
+every run. In runs with many flows the same-bank switches and dense words allow more cycles than
+the stalls take in each stretch, so those runs read 0 and give no figure for mixed traffic.
 
 Latency is measured on a word that enters an idle pipeline (no word in flight, both output
 streams empty, both ready signals high) and emits at least one descriptor. If the word is
@@ -588,7 +596,8 @@ end, and only later passes read restart outcomes. A region that ends at the word
 ends the word's last pass, and the outcomes after lane 31 are constants (CDATA_CR or MSG, no stop,
 no tail, no events). A Content-Length body whose value is word data and which ends within the
 word does not end a pass (Word tables). Every other region end costs one cycle, which the
-throughput rule grants (*l7p_slice design review*, row P5, for a body).
+requirements grant at the end of a chunk's data; at the end of a Content-Length body it is a lost
+cycle (Throughput and latency; *l7p_slice design review*, row P5).
 
 Stages 3 and 4 resolve a pass from every lane for both fixed states. A later pass opens a region
 only from the word's digits, and a body of word data either ends within the word, where it is

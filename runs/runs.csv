@@ -33,3 +33,4 @@ r28_full_run,2026-12-27,89eed8c (stages; final checks rerun with 640d09c) in r27
 r29_clean_clone,2026-12-27,"55d9a03, clean clone with an empty build folder","ECO stage, fill, GDS, views, final checks and timing report; sign-off refused --record with --release, and a sign-off run with --record alone had judged all but exceptions, clocks, constrained, sdc, routing, goals and record when recorded","-10723.0 ps at sign-off (func and bist SS, as r28)","-23374058 ps (func SS, timing report)","+20.6 ps SS, +9.1 ps TT, +5.0 ps FF (timing report, as r28)",0 at 42.97% of tracks (7 extra iterations),"21 router markers after the ECO route's 30 passes (the routing stage's 21); sign-off DRC 1 error (V1.S.2), LVS no short",26851 um2 with macros after global routing (61%),"clean clone to GDS 3 h 57 min, to views 4 h 08 min; detailed route 1 h 32 min (47.8 GB peak), ECO stage 1 h 00 min with 30 route passes (1,758 markers after the first, 65 after the tenth, 21 after the last); stages to the ECO repair give r28's figures; 16 of the 21 markers are signal wires against supply straps on M3 north of context bank 0"
 r30_port_buffers_clock_balance,2026-12-27,cf2747d and eba16b8 (trials C and D) on r29's synthesized netlist,"global route (trials by hand or make at 4 or 8 threads beside r29, partly in swap)",-10426.2 ps on global routes (trial D; r29 -10446.3),-23637851 ps (trial D),+5.0 ps on global routes (trial D),"0 after 12 extra iterations (trial D), 14 (trial C); trials A and B stopped with overflow after 30 and 18",not routed,"27221 um2 with macros (trial D, 62%)","buffer_ports at placement (2,123 cells) left global routing in overflow (stopped); 83 (trial C) or 93 (trial D) bare-port buffers in the global route stage; the clock tree balanced before hold repair (trial D): on global routes 0 failing pt_in_data input paths against 475 in r29 (worst -257.4 ps), 3,561 hold cells against 4,355, 4,410 clock delay buffers against 1,581; not routed in detail"
 r31_clean_clone_record,2026-12-28,"8738033, clean clone with an empty build folder","sign-off with --record, views, final checks, timing and IR reports",-10884.0 ps at sign-off (func and bist SS),"-23669183 ps (func SS, timing report)","+22.2 ps SS, +11.2 ps TT, +4.4 ps FF (timing report; every mode passes at sign-off)",0 at 44.84% of tracks (12 extra iterations),"38 router markers after the routing stage and after the ECO route's 30 passes; sign-off DRC 0 errors on 95 windows, LVS passes",27234 um2 with macros after the ECO stage (62%),"clean clone to GDS 3 h 39 min; detailed route 1 h 31 min (47.8 GB peak), ECO stage 47 min (145 cells, 50 routed slew violations, hold -12.1 to +5.0 ps); 93 port buffers and 4,410 clock delay buffers; input paths over budget 83 (r28 552, none from pt_in_data); one pass-through output over by 2.1 ps; 4 pins over the kit's slew limit at SS; clock skew 70.2 ps and insertion 439.8 ps (own check); clock slew 64.3 ps at TT; IR 1.81% and 1.17% at sign-off"
+r32_bench_throughput,2026-12-28,f1badca,"bench only (signoff run --only lock,design,bench --record, and --only bench,goals)",,,,,,,"lost_cycles now counts stalls beyond the requirements' events only: 706 in test=directed (576 on 600 back-to-back responses with five-byte Content-Length bodies, 807 words in 1,383 cycles, 0.584 words per cycle), 0 in the other runs that measure; design_lost_cycles (body ends allowed) 0 in every run; goal bench_max_lost_cycles fails (open); bench 15 of 15; runs/signoff.csv bench figures renewed"

@@ -1,7 +1,10 @@
 name,figure,value
 l7p_slice,bench_cycles,2513
+l7p_slice,bench_design_lost_cycles,0
 l7p_slice,bench_latency_cycles,10
 l7p_slice,bench_lost_cycles,0
+l7p_slice,bench_stream_cycles,1383
+l7p_slice,bench_stream_words,807
 l7p_slice,bench_virus_end_ns,2210.38
 l7p_slice,bench_virus_start_ns,278.008
 l7p_slice,cell_area_um2,19066.3

@@ -24,7 +24,7 @@ run 5 h 28 min after the start. Its verdict:
 
 The routing and drc checks failed only because their pending rows were no longer needed (now
 removed): sign-off's routing check reads no open net, no short and no rule violation, and its
-DRC no error on the 95 of 475 windows that it reads. runs/signoff.csv now holds r31's figures, so release 1.0 needs one more
+DRC no error on the 95 of 475 windows that it reads. runs/signoff.csv now holds r31's figures (its bench figures renewed by run r32), so release 1.0 needs one more
 sign-off run with `--release` on r31's build or on a rebuild of this commit's flow (the
 procedure is under Building and checking).
 
@@ -32,7 +32,8 @@ The main miss is setup. The design's parser front is still the serial chain of 3
 stage 5, which misses the core clock by 10.9 ns at SS (r31). The revised front of the
 specification (*l7p_slice specification*, Parser front) is built from its units and checked
 against the specification's machine (runs r15 and r18 to r20), and joined in place of the serial
-front (run r22) it passes the bench, 15 of 15 with `lost_cycles` 0 and `latency_cycles` 10. But
+front (run r22) it passes the bench, 15 of 15 with no cycle lost beyond the design's own
+throughput events and `latency_cycles` 10. But
 it does not fit the fixed outline, and three attempts have missed (signoff/pending, row
 front-area): with the rest of the slice its cells fill 84.2% of the core against the cap of 60%
 (run r22), and measured alone against a budget of 7,417 um2 the second attempt reached
@@ -66,8 +67,14 @@ and the port-register skew still pass. What stays open besides setup:
   at TT (r28: 74.9 ps).
 - The rtl check still compares 15,903 of its 46,988 points over random cycles rather than
   proving them.
+- Throughput: the parser spends a cycle at the end of every Content-Length body in a word, which
+  the requirements' rule does not allow, so on 600 back-to-back responses with five-byte bodies
+  the slice takes 0.584 words per cycle where the rule asks for one (run r32; signoff/pending,
+  goal `bench_max_lost_cycles`, 706 lost cycles in `test=directed`).
 
-Figures come from run r31 (the clean clone of 8738033; every row marked r31 below), run r28
+Figures come from run r31 (the clean clone of 8738033; every row marked r31 below), run r32
+(`signoff run --only lock,design,bench --record` and `--only bench,goals` at f1badca, the bench
+whose lost-cycle figure counts only the requirements' events), run r28
 (the last sign-off before r31, on the same RTL), runs r08 and r09 (the sign-offs before that, on
 the RTL frozen at 01d0fde), the CI rehearsal of 33289a8 (bench, mutants and coverage of the
 present RTL), runs r22, r26 and r27f (the revised front) and run r07 (the outline).
@@ -88,7 +95,7 @@ present RTL), runs r22, r26 and r27f (the revised front) and run r07 (the outlin
 | static IR at the virus power | <= 2.4% per rail (3% at 1.25 times) | VDD 1.81%, VSS 1.17% (sign-off, TT, virus window; the stated SRAM power is an assumption); the project's IR report gives 1.68% and 1.08% at 110.1 mW, and 2.10% and 1.36% at 1.25 times (137.6 mW), worst at a clock buffer near the north-west corner (VDD) and a macro clock buffer in the south-east (VSS); the virus at twice its power is refused; scan shift 0.17% and 0.16%, BIST 0.81% and 0.87% | r31 sign-off and IR report | met |
 | routing, DRC, LVS | clean | 38 router markers after the ECO stage's 30 route passes, all of them the routing stage's (37 at the north-west corner of context bank 0); DRC no error on the 95 windows read (r28: 8, r29: 1); LVS passes (no device extraction in the kit); sign-off's routing check: no open net, no short, no rule violation | r31 ECO stage and sign-off | met at sign-off; router markers open |
 | latency, stream in to descriptor out | <= 11 cycles | 10 (also 10 with the revised front) | r31 sign-off (bench); r22 | met |
-| lost cycles beyond the throughput rule | 0 | 0 in every run that measures it | r31 sign-off (bench) | met |
+| throughput: one word per cycle, less one cycle for each chunk boundary, each same-bank flow switch and each word that closes more than four fields (requirements) | `lost_cycles` 0 in every run | `lost_cycles` 706 in `test=directed`, 576 of them on 600 back-to-back responses with five-byte Content-Length bodies: 807 words in 1,383 cycles, 0.584 words per cycle; 0 in `test=virus`, `test=switch` and `test=random,seed=2`, whose switch and dense-word allowances outnumber their stalls (no figure for mixed traffic); `design_lost_cycles`, which also allows the end of every Content-Length body, 0 in every run | r32 (bench at f1badca) | open: the parser spends a cycle at every Content-Length body end |
 | bench on RTL and netlists | all pass | 15 of 15 on RTL, 22 of 22 on the netlists | r31 sign-off | met |
 | mutants caught | 85% of 30, 70% of 20 | 2 of 2 items; four survivors argued equivalent (below) | r31 sign-off | met |
 | coverage | 90% lines and branches | 4 of 4 items; 2 of 680 points excluded with their reason | r31 sign-off | met |
@@ -158,7 +165,10 @@ technology LEF does not give the router, so the windows not read may hold more (
 gates in r29); the clock tree stage counts the net from a delay chain's last buffer to a leaf
 buffer as a trunk net; the extra clock power of the delay buffers has not been measured apart
 from the total; the global router's count of extra iterations moves with small changes (7 to
-14 in r29 to r31), so a change can leave a run in overflow; and sign-off's lock check reads
+14 in r29 to r31), so a change can leave a run in overflow; the bench's lost-cycle figures are
+clamped sums over each measured stretch, so in the runs with many flows the switch and
+dense-word allowances hide the cycles that body ends cost, and the bench gives no lost-cycle
+figure for mixed traffic (*l7p_slice design review*, row P12); and sign-off's lock check reads
 N/A in a clone outside the project's working folder, so r31's run did not compare the locked
 limits (the working copy's own are unchanged against the lock).
 
@@ -200,8 +210,8 @@ SS). No mode's constraints limit clock-path slew, so that check has nothing to m
 so; the clock slew limit stands in sign-off's clocks check.
 
 runs/signoff.csv is written by `signoff run --record` (through `make signoff
-SIGNOFF_ARGS=--record`) and holds the main figures of run r31, against which later runs are
-compared. Release 1.0 is made by a sign-off run with `--release` on the same flow: `signoff run
+SIGNOFF_ARGS=--record`) and holds the main figures of run r31, with the bench's figures renewed by
+run r32 (`--only lock,design,bench --record`), against which later runs are compared. Release 1.0 is made by a sign-off run with `--release` on the same flow: `signoff run
 signoff/l7p_slice.toml -j 12 --release --out build/signoff/release` in r31's build folder if it
 still exists, or `make signoff SIGNOFF_ARGS=--release` from a clean clone of the commit that
 holds r31's record. Its verdict is quoted here with the run and commit.
