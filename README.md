@@ -216,10 +216,11 @@ signoff/l7p_slice.toml -j 12 --release --out build/signoff/release` in r31's bui
 still exists, or `make signoff SIGNOFF_ARGS=--release` from a clean clone of the commit that
 holds r31's record. Its verdict is quoted here with the run and commit.
 
-`make ci` (`.ci/run`, with an empty HOME) took 51 minutes from a clean clone of 11b53b0 on this
-machine's 15 cores, and every step passed, the directed cases, the early sign-off checks and the
-floorplan check included. The commits after it change documents, run records, the pending list
-and the job count of the full sign-off run, which `make ci` does not run.
+`make ci` (`.ci/run`, with an empty HOME) took 64 minutes from a clean clone of d658879 on this
+machine's 15 cores, and every step passed: bench 15 of 15, mutants 2 of 2 items (the same four
+survivors as at r31's sign-off), coverage 4 of 4, the directed cases, the early sign-off checks
+and the floorplan check. Its lock check read N/A, since a clone outside the project's working
+folder has no locked files to compare. The commits after it change only the README.
 
 `build/` is a work folder that nothing in the repository contains; on a development machine it
 may be a link to a cache folder.
